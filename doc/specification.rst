@@ -25,9 +25,12 @@ samples, and slot s (0 to 15) is the sample's position in its block, slot 0 bein
 Rounding
 ~~~~~~~~
 
-Every rounding step in this document rounds half up: for a right shift by n bits,
-r(v, n) = floor((v + 2^(n-1)) / 2^n), done as an add and an arithmetic shift. sat_w(v) saturates v
-to the range of a w-bit two's complement number.
+The channel stream rounds half up: for a right shift by n bits, r(v, n) = floor((v + 2^(n-1)) /
+2^n), done as an add and an arithmetic shift. The search transform's halvings round half to even,
+e(v, n) = floor((v + 2^(n-1) - 1 + b) / 2^n) with b bit n of v, because half-up rounding there adds
+a quarter LSB of bias in every stage, which piles up in bin 0 and reads as a hail on noise.
+sat_w(v) saturates v to the range of a w-bit two's complement number. In a complex product, each
+part (ac - bd and ad + bc) is formed in full and rounded once.
 
 Polyphase filter
 ~~~~~~~~~~~~~~~~
@@ -67,9 +70,9 @@ forward transform exactly, roundings included. Bit for bit, with t the working a
    u = -j t[4g + 3]: t[4g + 2], t[4g + 3] = t[4g + 2] + u, t[4g + 2] - u. (22 bits)
 
 After step 5, t[p] holds X[k] with p the 4-bit reversal of k. The pipeline reorders to natural
-order. Here round(v) is floor(v + 0.5) and -j (a + jb) = b - ja. Saturation in step 3 can act only
-when the filter outputs are near full scale in every slot, and never changes an east sample that
-is not itself saturated.
+order. Here round(v) is floor(v + 0.5) and -j (a + jb) = b - ja. Saturation in step 3 acts only
+when several slots are near full scale with adverse phases, for example slots 1, 5 and 9 at full
+scale, and can then change east samples that are not saturated themselves.
 
 East rounding
 ~~~~~~~~~~~~~
@@ -77,7 +80,8 @@ East rounding
 Each channel sample leaves as e_k = sat_16(r(X[k], 6)) for I and Q separately. Channel k is
 centred at k x 5 MHz above the band centre, so channels 8 to 15 carry the negative frequencies
 -40 to -5 MHz. With a prototype whose coefficients sum to 2^19, a tone at a channel centre of
-amplitude A leaves with amplitude 64 A, so full-scale input saturates.
+amplitude A leaves with amplitude 64 A, so a full-scale tone reaches about 32,700 and only input
+clipped at the west port saturates.
 
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
@@ -123,7 +127,7 @@ Each channel is transformed in place by a 128-point radix-2 decimation-in-freque
 butterfly a cycle, stages 0 to 6. In stage s the span is 64 >> s, and the butterfly on indices i
 and i + span (i with bit (6 - s) clear) computes, with a and b the words at i and i + span:
 
-    A = r(a + b, q), D = r(a - b, q), with q = 2 in stage 0 and q = 1 in stages 1 to 6
+    A = e(a + b, q), D = e(a - b, q), with q = 2 in stage 0 and q = 1 in stages 1 to 6
 
     B = D W^k, with k = (i mod span) << s and W = exp(-j 2 pi / 128)
 
@@ -132,20 +136,22 @@ The twiddle is c + j d with c = round(16384 cos(2 pi k / 128)) and d = -round(16
 has span 1 and k = 0, writes nothing back, and sends A and B to the power unit. Index p then holds
 bin rev7(p), the 7-bit reversal of p.
 
-East samples saturate I and Q separately, so their magnitude can reach 32767 x sqrt(2) = 46,341.
+East samples saturate I and Q separately, so their magnitude can reach 32768 x sqrt(2) = 46,341.
 Stage 0 scales by one quarter, so its outputs are at most 2 x 46,341 / 4 = 23,171 in magnitude
-before the twiddle, and the twiddle, whose magnitude is at most 1.00002, keeps them below 23,172.
-Every later stage scales by one half, so no magnitude grows past 23,172 and every butterfly
-output, part by part, fits 16 bits with a margin of 9,595.
+before the twiddle. The twiddle's magnitude is at most 1.0000282, and each stage's rounding adds
+at most half an LSB a part, so no magnitude can pass 23,183 in any stage. Every butterfly output,
+part by part, therefore fits 16 bits with a margin of more than 9,500. The model's search over
+clipped tones and sign patterns reaches 23,171.8.
 
 Power and accumulation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power of bin k is P = I^2 + Q^2, at most 23,172^2 < 2^29.001. With the power shift v =
+The power of bin k is P = I^2 + Q^2, at most 23,183^2 < 2^29.002. With the power shift v =
 ``POWER_SHIFT``, the first sweep of an accumulation writes S = P >> v without reading, and each
 later sweep writes S = min(S + (P >> v), 2^32 - 1). The sum is never wrapped. K sweeps of the
-largest power fit without saturation when K x 2^29.001 / 2^v < 2^32, that is for v >= log2(K) -
-2.999. The shift defaults to 0, so weak bins keep their resolution and noise keeps its floor. With
+largest power fit without saturation when K x 2^29.002 / 2^v < 2^32, that is for v >= log2(K) -
+2.998. The largest power that the model has produced is exactly 2^29, from a constant full-scale
+channel. The shift defaults to 0, so weak bins keep their resolution and noise keeps its floor. With
 v = 0 and K up to 7 nothing can saturate. Larger K at full scale saturates the strongest bins,
 which still report.
 

@@ -1,0 +1,120 @@
+Design review
+=============
+
+The plan of Helena-CHN was reviewed against the requirements before design work, and the cases
+below were found by working them through the plan. Each row gives the failing case, its severity,
+the fix that the plan and the specification now carry, and the bench run, check or flow run that
+covers it. Findings R1 to R10 come from the first review, S1 to S4 from a second reading of the
+plan. The status of each covering test is in the README and in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With h[16k + p] paired to the sample of arrival slot p, every 16-tap block of the prototype
+       is reversed in time. A tone at +2 MHz peaks in channel 15, and channel c sits at -5c MHz.
+     - serious
+     - Slot s is branch 15 - s, tap l of slot s uses h[16l + 15 - s], and the inverse transform
+       runs with I and Q swapped at its input and output.
+     - bench run ``tones``, model check of channel placement and adjacent-channel rejection
+   * - R2
+     - An 8-word FIFO that starts reading at half full shows 8 of 8 on the write side two cycles
+       after reading starts, at every phase, so the stream realigns and never becomes valid.
+     - serious
+     - 16 words, reading starts when 6 are seen.
+     - bench run ``phases``: several ``fe_clk`` phases and a moving phase, no FIFO flag,
+       constant latency
+   * - R3
+     - A -12 dBFS hail adds 2^26 a sweep, so 256 sweeps wrap a 32-bit sum to 0, and a full-scale
+       bin wraps after 4 sweeps.
+     - serious
+     - Saturating 32-bit sums with a programmable power shift (see S2), a 39-bit floor sum, and a
+       first sweep that writes without reading.
+     - bench run ``accum`` with the RTL assertion that no sum wraps; model check
+   * - R4
+     - A read executed by the node upstream arrives with hop count 0 and is executed again,
+       overwriting its data; writes repeat in every node downstream.
+     - serious
+     - Execute only with hop count 0 and status PENDING, and set the status on execution.
+     - bench run ``ring``
+   * - R5
+     - A node that leaves reset in the middle of back-to-back packets reads an address byte as
+       the hop count and writes a random register.
+     - serious
+     - Packets framed by ``ring_in_valid`` with an idle cycle between them, runs that are not 8
+       bytes dropped, and the node waits for valid low after reset.
+     - bench run ``ring``: reset mid-packet, runs of 7 and 9 bytes
+   * - R6
+     - A ring reset 10 ns after a write request lets the core write data 0, and a core reset
+       during a read returns 0 with status OK. The FIFO reader sees a write pointer jump to 0.
+     - serious
+     - Both ends of every crossing are cleared when either domain is in reset.
+     - bench run ``resets``: each reset alone, mid-traffic and at each phase of a ring transfer,
+       with an access in the first cycle after it ends
+   * - R7
+     - With x[n] = (30000, 30000) and x[n + 64] = -x[n], the first search stage gives 42,426
+       after the twiddle, which wraps in 16 bits.
+     - serious
+     - The first stage scales by one quarter, the rest by one half, bound derived in the
+       specification.
+     - bench run ``clip``; model check of the stage bound
+   * - R8
+     - With the status in byte 1 and a node delay sized to the read round trip, byte 1 leaves
+       before a read answer or a write completes.
+     - moderate
+     - Every packet is held 16 ring cycles, and a request that meets an open one gets OPEN.
+     - bench run ``ring``: back-to-back packets, spectrum read during a sweep; RTL assertion
+       that the answer is in before byte 1 leaves
+   * - R9
+     - With port 1 facing the outer channels, gated read-data flops sit at the far corners, and
+       core insertion delay comes to 4.3 to 4.7 ns at ss.
+     - serious
+     - Port 1 faces the middle band, and the core trunk uses large buffers about 1 mm apart
+       with the clock gates below its taps.
+     - trial clock tree on the first placement, then the clock report at every corner
+   * - R10
+     - Scan chains kept inside one clock domain are unbalanced: 200 and 250 flops against about
+       1,425, so a pattern shifts 27% longer.
+     - moderate
+     - None. Chains that stay in one domain need no lockup latch and no path between clocks,
+       and no requirement is affected.
+     - scan shift simulation through all eight chains
+   * - S1
+     - After an odd number of requests, a ring reset that falls just before a ``clk`` edge
+       clears the core's request synchronizer and acknowledge at different moments, so the live
+       core can see a false request and act on stale address and data. A front-end reset can
+       likewise move the sample valid at the delay line's clock gate at any moment.
+     - serious
+     - Each end learns of the other domain's reset through a synchronizer and then blocks and
+       clears its crossing state synchronously. Toggles and Gray pointers cross through one
+       more flop than that blocking signal.
+     - bench run ``resets`` (settings intact after a ring reset alone); crossing check of the
+       netlist; the structure is not visible in zero-delay simulation
+   * - S2
+     - With the power shift set from K, K = 256 needs a shift of 5, which leaves only noise
+       powers of 32 or more. A noise-only channel then shows a peak near 4 times its floor,
+       and a threshold of 2 reports a hail on noise alone.
+     - serious
+     - The power shift is a setting of its own, 0 after reset, and the sums saturate.
+     - model check of the noise-only channel at K = 256; bench run ``accum``
+   * - S3
+     - After a clock fault fills the FIFO, realignment alone leaves the fill near the top, so
+       the port-to-port delay stays about 5 cycles longer and the write side has no margin.
+     - serious
+     - On an empty or full FIFO both ends restart through the crossing reset scheme, and
+       reading starts again at 6 words.
+     - bench run ``fault``: ``clk`` misses about 10 edges, latency afterwards equal within one
+       cycle
+   * - S4
+     - A change of K during an accumulation either mixes two scales in one sum or holds the old
+       K, and the host, model and RTL can disagree.
+     - moderate
+     - K and the power shift are latched at the first sweep of an accumulation, and a write
+       applies from the next one.
+     - bench run ``accum``: K changed during an accumulation
