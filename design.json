@@ -36,7 +36,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=tones", "+test=phases", "+test=clockfault",
+                 "+test=saturation", "+test=sweeps", "+test=reload", "+test=ring",
+                 "+test=resets", "+test=core_reset"]
   },
   "spec": "doc/specification.rst",
   "model": "model/helena_model.py",

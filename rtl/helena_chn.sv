@@ -222,7 +222,6 @@ module helena_chn #(
   logic [15:0]      pw_lo_q;
   logic [15:0]      pw_hi_i;
   logic [15:0]      pw_hi_q;
-  logic             search_begin;
   logic             chan_end;
   logic             chan_ready;
   logic             sweep_end;
@@ -280,7 +279,6 @@ module helena_chn #(
     .pw_lo_q            (pw_lo_q),
     .pw_hi_i            (pw_hi_i),
     .pw_hi_q            (pw_hi_q),
-    .search_begin       (search_begin),
     .chan_end           (chan_end),
     .chan_ready         (chan_ready),
     .sweep_end          (sweep_end)
@@ -293,7 +291,7 @@ module helena_chn #(
     .acc_k_minus1       (acc_k_minus1),
     .power_shift        (power_shift),
     .threshold          (threshold),
-    .search_begin       (search_begin),
+    .sweep_begin        (capture_start),
     .pw_valid           (pw_valid),
     .pw_chan            (pw_chan),
     .pw_bin             (pw_bin),
