@@ -36,7 +36,7 @@ plan. The status of each covering test is in the README and in ``runs/``.
      - serious
      - Saturating 32-bit sums with a programmable power shift (see S2), a 39-bit floor sum, and a
        first sweep that writes without reading.
-     - bench run ``accum`` with the RTL assertion that no sum wraps; model check
+     - bench run ``saturation`` (K = 12, the sum holds at 2^32 - 1) with the RTL assertion that no sum wraps; model check
    * - R4
      - A read executed by the node upstream arrives with hop count 0 and is executed again,
        overwriting its data; writes repeat in every node downstream.
@@ -55,15 +55,15 @@ plan. The status of each covering test is in the README and in ``runs/``.
        during a read returns 0 with status OK. The FIFO reader sees a write pointer jump to 0.
      - serious
      - Both ends of every crossing are cleared when either domain is in reset.
-     - bench run ``resets``: each reset alone, mid-traffic and at each phase of a ring transfer,
-       with an access in the first cycle after it ends
+     - bench runs ``resets`` and ``core_reset``: each reset alone, mid-traffic and at each phase
+       of a ring transfer, with an access in the first cycle after it ends
    * - R7
      - With x[n] = (30000, 30000) and x[n + 64] = -x[n], the first search stage gives 42,426
        after the twiddle, which wraps in 16 bits.
      - serious
      - The first stage scales by one quarter, the rest by one half, bound derived in the
        specification.
-     - bench run ``clip``; model check of the stage bound
+     - bench run ``saturation`` (clipped channel, all 128 bins against the model); model check of the stage bound
    * - R8
      - With the status in byte 1 and a node delay sized to the read round trip, byte 1 leaves
        before a read answer or a write completes.
@@ -102,19 +102,20 @@ plan. The status of each covering test is in the README and in ``runs/``.
        and a threshold of 2 reports a hail on noise alone.
      - serious
      - The power shift is a setting of its own, 0 after reset, and the sums saturate.
-     - model check of the noise-only channel at K = 256; bench run ``accum``
+     - model check of noise-only channels at K = 256 (10, 20 and 40 LSB rms); bench runs
+       ``workload`` and ``saturation``
    * - S3
      - After a clock fault fills the FIFO, realignment alone leaves the fill near the top, so
        the port-to-port delay stays about 5 cycles longer and the write side has no margin.
      - serious
      - On an empty or full FIFO both ends restart through the crossing reset scheme, and
        reading starts again at 6 words.
-     - bench run ``fault``: ``clk`` misses about 10 edges, latency afterwards equal within one
-       cycle
+     - bench run ``clockfault``: ``clk`` misses 10 edges (FIFO_FULL alone), then ``fe_clk``
+       (FIFO_EMPTY alone), latency afterwards equal within one cycle
    * - S4
      - A change of K during an accumulation either mixes two scales in one sum or holds the old
        K, and the host, model and RTL can disagree.
      - moderate
      - K and the power shift are latched at the first sweep of an accumulation, and a write
        applies from the next one.
-     - bench run ``accum``: K changed during an accumulation
+     - bench run ``sweeps``: K and the power shift changed during an accumulation

@@ -28,6 +28,26 @@ def frame_marks(frame, samples):
     return (np.arange(samples) % model.CHANNELS == 0).astype(np.int64)
 
 
+def add_pattern(x_re, x_im, pattern):
+    """Add a block pattern to every block, turned by a quarter every turn_blocks blocks."""
+    base = np.array(pattern["re"], np.int64) + 1j * np.array(pattern["im"], np.int64)
+    if base.shape != (model.CHANNELS,):
+        raise SystemExit(f"pattern needs {model.CHANNELS} values in re and in im")
+    turns = np.arange(len(x_re)) // model.CHANNELS // pattern["turn_blocks"]
+    block = base[np.arange(len(x_re)) % model.CHANNELS] * (1j ** (turns % 4))
+    block_re = np.rint(block.real).astype(np.int64)
+    block_im = np.rint(block.imag).astype(np.int64)
+    return model.sat(x_re + block_re, 10), model.sat(x_im + block_im, 10)
+
+
+def edit_prototype(coefficients, replace):
+    edited = coefficients.copy()
+    for entry in replace:
+        edited[entry["index"]] = entry["value"]
+    model.check_range("edited prototype", 16, edited)
+    return edited
+
+
 def generate_case(case, taps, coefficients):
     name = case["name"]
     blocks = case["blocks"]
@@ -37,6 +57,8 @@ def generate_case(case, taps, coefficients):
 
     # input samples
     x_re, x_im = model.tone_input(blocks, case["tones"], case["noise_rms"], case["seed"])
+    if "pattern" in case:
+        x_re, x_im = add_pattern(x_re, x_im, case["pattern"])
     frame = frame_marks(case["frame"], len(x_re))
     write_hex(f"{name}_in.hex", (frame << 20) | ((x_re & 0x3FF) << 10) | (x_im & 0x3FF), 6)
 
@@ -64,7 +86,9 @@ def main():
     prototypes = {}
     for name, coefficient_set in settings["coefficients"].items():
         prototypes[name] = model.design_prototype(taps, coefficient_set["gain_log2"])
-        print(f"coefficients {name}: sum 2^{coefficient_set['gain_log2']}, largest |h| {np.abs(prototypes[name]).max()}")
+        if "replace" in coefficient_set:
+            prototypes[name] = edit_prototype(prototypes[name], coefficient_set["replace"])
+        print(f"coefficients {name}: sum {int(prototypes[name].sum())}, largest |h| {np.abs(prototypes[name]).max()}")
         write_hex(f"coef_{name}.hex", prototypes[name], 4)
 
     for case in settings["cases"]:

@@ -50,7 +50,6 @@ module cdc_fifo #(
   logic             wr_hold;
   logic             wr_full;
   logic             rd_held;
-  logic             rd_held_late;
   logic [PTR_W-1:0] rd_gray_seen;
   logic [PTR_W-1:0] wr_fill;
   logic             wr_blocked;
@@ -79,7 +78,7 @@ module cdc_fifo #(
   );
 
   assign wr_fill    = wr_bin - from_gray(rd_gray_seen);
-  assign wr_blocked = (wr_settle != 4'd0) || rd_held || rd_held_late || wr_full;
+  assign wr_blocked = (wr_settle != 4'd0) || rd_held || wr_full;
   assign wr_write   = !wr_blocked && wr_fill != PTR_W'(DEPTH);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
@@ -89,9 +88,7 @@ module cdc_fifo #(
       wr_settle    <= SETTLE;
       wr_hold      <= 1'b1;
       wr_full      <= 1'b0;
-      rd_held_late <= 1'b1;
     end else begin
-      rd_held_late <= rd_held;
       if (wr_settle != 4'd0) begin
         wr_settle <= wr_settle - 4'd1;
       end
@@ -122,7 +119,6 @@ module cdc_fifo #(
   logic [3:0]       rd_settle;
   logic             started;
   logic             wr_held;
-  logic             wr_held_late;
   logic             wr_full_seen;
   logic             wr_full_last;
   logic [PTR_W-1:0] wr_gray_seen;
@@ -166,7 +162,7 @@ module cdc_fifo #(
 
   assign wr_bin_seen = from_gray(wr_gray_seen);
   assign rd_fill     = wr_bin_seen - rd_bin;
-  assign rd_blocked  = (rd_settle != 4'd0) || wr_held || wr_held_late;
+  assign rd_blocked  = (rd_settle != 4'd0) || wr_held;
   assign rd_read     = !rd_blocked && started && rd_fill != '0;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
@@ -179,10 +175,8 @@ module cdc_fifo #(
       rd_valid     <= 1'b0;
       ev_empty     <= 1'b0;
       ev_full      <= 1'b0;
-      wr_held_late <= 1'b1;
       wr_full_last <= 1'b0;
     end else begin
-      wr_held_late <= wr_held;
       wr_full_last <= wr_full_seen;
       if (rd_settle != 4'd0) begin
         rd_settle <= rd_settle - 4'd1;

@@ -1,7 +1,7 @@
 // Helena-CHN top level
 
 module helena_chn #(
-  parameter int TAPS = 6
+  parameter int TAPS = 4
 ) (
   // west front-end lanes
   input  logic        fe_clk,

@@ -24,6 +24,7 @@ module ifft16 (
   logic signed [17:0] hop_re;
   logic signed [17:0] hop_im;
   logic [3:0]         hop_index;
+  logic               hop_whole;
   logic               hop_good;
 
   always_ff @(posedge clk) begin
@@ -34,9 +35,11 @@ module ifft16 (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hop_index <= 4'd0;
+      hop_whole <= 1'b0;
       hop_good  <= 1'b0;
     end else begin
       hop_index <= (in_valid && in_first) ? 4'd0 : hop_index + 4'd1;
+      hop_whole <= in_valid && (in_first || hop_whole);
       hop_good  <= in_valid && in_good;
     end
   end
@@ -567,10 +570,14 @@ module ifft16 (
   end
 
   // Register the output, I and Q swapped back
-  // The valid tag is counted down from the last input of its block, so it
+  // The tags are counted down from the last input of their block, so they
   // can join no block but the one that entered that many cycles before.
   logic       block_start;
-  logic [3:0] good_countdown;
+  logic       block_whole;
+  logic [3:0] tag_countdown;
+  logic       tag_good;
+
+  assign block_whole = hop_whole && hop_index == 4'd15;
 
   assign block_start = (outer_index == 4'd2);
 
@@ -581,30 +588,33 @@ module ifft16 (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_chan       <= 4'd0;
-      out_valid      <= 1'b0;
-      out_good       <= 1'b0;
-      good_countdown <= 4'd0;
+      out_chan      <= 4'd0;
+      out_valid     <= 1'b0;
+      out_good      <= 1'b0;
+      tag_countdown <= 4'd0;
+      tag_good      <= 1'b0;
     end else begin
-      out_chan  <= block_start ? 4'd0 : out_chan + 4'd1;
-      out_valid <= block_start || (out_valid && out_chan != 4'd15);
+      out_chan <= block_start ? 4'd0 : out_chan + 4'd1;
       if (block_start) begin
-        out_good <= (good_countdown == 4'd1);
+        out_valid <= (tag_countdown == 4'd1);
+        out_good  <= (tag_countdown == 4'd1) && tag_good;
       end else if (out_chan == 4'd15) begin
-        out_good <= 1'b0;
+        out_valid <= 1'b0;
+        out_good  <= 1'b0;
       end
-      if (hop_good) begin
-        good_countdown <= 4'd15;
-      end else if (good_countdown != 4'd0) begin
-        good_countdown <= good_countdown - 4'd1;
+      if (block_whole) begin
+        tag_countdown <= 4'd15;
+        tag_good      <= hop_good;
+      end else if (tag_countdown != 4'd0) begin
+        tag_countdown <= tag_countdown - 4'd1;
       end
     end
   end
 
-  // Check that a valid tag comes with slot 15
+  // Check that a valid tag comes with slot 15 of a whole block
   always_ff @(posedge clk) begin
     if (hop_good) begin
-      assert (hop_index == 4'd15);
+      assert (block_whole);
     end
   end
 

@@ -193,6 +193,26 @@ module tb_helena;
     east_rises = 0;
   end
 
+  // irq in each clk cycle, to place its changes between a request and its answer
+  localparam int IRQ_HISTORY = 4096;
+  bit irq_history [IRQ_HISTORY];
+  bit irq_last = 1'b0;
+  int irq_changes = 0;
+  int irq_change_cycle = 0;
+
+  always @(negedge clk) begin
+    irq_history[clk_count % IRQ_HISTORY] = irq;
+    if (irq != irq_last) begin
+      irq_changes++;
+      irq_change_cycle = clk_count;
+    end
+    irq_last = irq;
+  end
+
+  function automatic bit irq_at(input int cycle);
+    return irq_history[cycle % IRQ_HISTORY];
+  endfunction
+
   // watchdog
   initial begin : watchdog
     wait (watchdog_ns > 0.0);

@@ -316,6 +316,34 @@
       fail($sformatf("read of %h: status %0d", address, status));
   endtask
 
+  // accesses that also return the clk cycles of the request and of the answer
+  task automatic reg_write_timed(input logic [15:0] address, input logic [31:0] data,
+                                 output int request_cycle, output int answer_cycle);
+    int id;
+    logic [3:0] status;
+    logic [31:0] rdata;
+    bit lost;
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, address, data), 8, 1, 0, id);
+    ring_result(id, status, rdata, lost);
+    if (lost || status != ST_OK)
+      fail($sformatf("write of %h to %h: status %0d%s", data, address, status, lost ? ", dropped" : ""));
+    request_cycle = ring_request_cycle(id);
+    answer_cycle = ring_answer_cycle(id);
+  endtask
+
+  task automatic reg_read_timed(input logic [15:0] address, output logic [31:0] data,
+                                output int request_cycle, output int answer_cycle);
+    int id;
+    logic [3:0] status;
+    bit lost;
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_READ, address, 32'h0), 8, 1, 0, id);
+    ring_result(id, status, data, lost);
+    if (lost || status != ST_OK)
+      fail($sformatf("read of %h: status %0d%s", address, status, lost ? ", dropped" : ""));
+    request_cycle = ring_request_cycle(id);
+    answer_cycle = ring_answer_cycle(id);
+  endtask
+
   task automatic reg_expect(input logic [15:0] address, input logic [31:0] expected,
                             input logic [31:0] mask, input string name);
     logic [31:0] data;

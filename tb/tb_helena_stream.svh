@@ -52,12 +52,21 @@
   int          first_valid_case = 0;
   int          last_file = 0;
   int          east_mismatches = 0;
+  int          invalid_cycles = 0;
 
   // latency seen at the ports, per channel and over the run
   int          latency_min [16];
   int          latency_max [16];
   int          run_latency_min = 1 << 30;
   int          run_latency_max = -1;
+
+  // second expectation while a coefficient is written with the stream running
+  int          edit_slot = -1;
+  bit          edit_switched = 1'b0;
+  int          edit_old_blocks = 0;
+  int          edit_new_blocks = 0;
+  int          edit_last_old_cycle = 0;
+  int          edit_first_new_cycle = 0;
 
   // power per channel, for the tone test
   real         channel_power [16];
@@ -251,6 +260,45 @@
     return 1'b1;
   endfunction
 
+  // the same file block of the case in edit_slot, which has the same input and the edited coefficient
+  function automatic bit block_matches_edit(input int seq);
+    int h;
+    h = seq % HISTORY;
+    for (int c = 0; c < 16; c++)
+      if (east_block_data[c] != east_mem[edit_slot * CASE_SAMPLES + block_file[h] * 16 + c][31:0])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // accept the old coefficients up to one block and the edited set from the next on
+  function automatic void edit_block_check(input int seq);
+    bit old_match;
+    bit new_match;
+    old_match = block_matches(seq);
+    new_match = block_matches_edit(seq);
+    if (old_match && new_match) begin
+      fail($sformatf("file block %0d is the same with both coefficient sets, so it tells nothing",
+                     block_file[seq % HISTORY]));
+    end else if (old_match) begin
+      if (edit_switched)
+        fail($sformatf("east block at cycle %0d (file block %0d) uses the old coefficient after the new one",
+                       east_block_cycle[0], block_file[seq % HISTORY]));
+      edit_old_blocks++;
+      edit_last_old_cycle = east_block_cycle[0];
+    end else if (new_match) begin
+      if (!edit_switched)
+        edit_first_new_cycle = east_block_cycle[0];
+      edit_switched = 1'b1;
+      edit_new_blocks++;
+    end else begin
+      east_mismatches++;
+      if (east_mismatches <= 20)
+        fail($sformatf("east block at cycle %0d (file block %0d) matches neither coefficient set: channel 0 %h, expected %h or %h",
+                       east_block_cycle[0], block_file[seq % HISTORY], east_block_data[0], expected_east(seq, 0),
+                       east_mem[edit_slot * CASE_SAMPLES + block_file[seq % HISTORY] * 16][31:0]));
+    end
+  endfunction
+
   // find the driven block behind a finished east block and check it
   function automatic void east_block_done();
     int chosen;
@@ -299,6 +347,9 @@
     if (history_hard(chosen)) begin
       fail($sformatf("east block at cycle %0d valid within TAPS blocks of a realignment (file block %0d)",
                      east_block_cycle[0], block_file[chosen % HISTORY]));
+    end else if (history_known(chosen) && edit_slot >= 0) begin
+      blocks_checked++;
+      edit_block_check(chosen);
     end else if (history_known(chosen)) begin
       blocks_checked++;
       for (int c = 0; c < 16; c++) begin
@@ -391,6 +442,7 @@
           east_block_done();
         east_prev_chan = east_chan;
       end else begin
+        invalid_cycles++;
         if (east_prev_valid && east_prev_chan != 15)
           fail($sformatf("east_valid fell after channel %0d", east_prev_chan));
         if (east_prev_valid)
@@ -398,6 +450,13 @@
       end
       east_prev_valid = east_valid;
     end
+  end
+
+  // the core reset clears east_valid at once, without a clk edge
+  always @(negedge rst_n) begin
+    #0.5;
+    if (check_on && !rst_n && east_valid)
+      fail("east_valid still high 0.5 ns after rst_n fell");
   end
 
   // wait for the next first valid block, or fail after max_cycles
@@ -542,12 +601,17 @@
           popped[popped_count] = data;
           popped_count++;
         end
-      end else if (data & SWEEP_BUSY) begin
-        last_busy = ring_request_cycle(ids[head % 4]);
       end else begin
-        done_low = last_busy;
-        done_high = ring_answer_cycle(ids[head % 4]);
-        finished = 1'b1;
+        if (!pop_reports && !irq_follows_count(data[20:16], ids[head % 4]))
+          fail($sformatf("irq %0d at the answer to a STATUS read with REPORT_COUNT %0d and IRQ_EN %0d",
+                         irq_at(ring_answer_cycle(ids[head % 4])), data[20:16], control_reg[1]));
+        if (data & SWEEP_BUSY) begin
+          last_busy = ring_request_cycle(ids[head % 4]);
+        end else begin
+          done_low = last_busy;
+          done_high = ring_answer_cycle(ids[head % 4]);
+          finished = 1'b1;
+        end
       end
       head++;
       if (!finished && clk_count - begin_cycle > max_cycles) begin
@@ -658,6 +722,10 @@
   // read the queue empty and compare it, after any reports popped during the sweep, with the model
   task automatic reports_expect();
     logic [31:0] data;
+    int remaining;
+    int changes_before;
+    int request_cycle;
+    int answer_cycle;
     if (popped_count > report_count)
       fail($sformatf("%0d reports popped during the sweep, %0d expected", popped_count, report_count));
     for (int i = 0; i < popped_count && i < report_count; i++)
@@ -665,10 +733,24 @@
         fail($sformatf("report %0d popped during the sweep: expected %h, read %h", i, report_queue[i],
                        popped[i]));
     reg_expect(A_STATUS, {11'h0, 5'(report_count - popped_count), 16'h0}, 32'h001F0000, "REPORT_COUNT");
+    remaining = report_count - popped_count;
+    check_irq(control_reg[1] && remaining > 0, $sformatf("with %0d reports queued", remaining));
+    changes_before = irq_changes;
     for (int i = popped_count; i < report_count; i++) begin
-      reg_read(A_REPORT, data);
+      reg_read_timed(A_REPORT, data, request_cycle, answer_cycle);
       if (data != report_queue[i])
         fail($sformatf("report %0d: expected %h, read %h", i, report_queue[i], data));
+      remaining--;
+      if (remaining > 0) begin
+        check_irq(control_reg[1], $sformatf("after a REPORT read with %0d reports left", remaining));
+        if (irq_changes != changes_before)
+          fail($sformatf("irq changed %0d times while the queue drained to %0d reports", irq_changes - changes_before,
+                         remaining));
+      end else if (control_reg[1]) begin
+        check_irq_change(changes_before, request_cycle, answer_cycle, 1'b0, "after the last REPORT read");
+      end else begin
+        check_irq(1'b0, "after the last REPORT read with IRQ_EN clear");
+      end
     end
     reg_expect(A_REPORT, 32'h0, 32'hFFFFFFFF, "REPORT when empty");
     note($sformatf("%0d reports checked, %0d of them popped while the sweep ran", report_count,

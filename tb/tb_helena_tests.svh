@@ -44,6 +44,27 @@
       fail($sformatf("irq %0d %s, expected %0d", irq, when, expected));
   endtask
 
+  // irq must change once, after the request reached the node and at most one cycle after the answer
+  task automatic check_irq_change(input int changes_before, input int request_cycle, input int answer_cycle,
+                                  input bit expected, input string when);
+    check_irq(expected, when);
+    if (irq_changes != changes_before + 1)
+      fail($sformatf("irq changed %0d times %s, expected once", irq_changes - changes_before, when));
+    else if (irq_change_cycle <= request_cycle || irq_change_cycle > answer_cycle + 1)
+      fail($sformatf("irq changed at cycle %0d %s, outside the request at %0d and the answer at %0d plus one",
+                     irq_change_cycle, when, request_cycle, answer_cycle));
+  endtask
+
+  // REPORT_COUNT only grows while no REPORT is read, so irq is high from the read on when it is not 0,
+  // and was low when the request reached the node when it is 0
+  function automatic bit irq_follows_count(input logic [4:0] count, input int id);
+    if (!control_reg[1])
+      return !irq_at(ring_answer_cycle(id));
+    if (count != 5'd0)
+      return irq_at(ring_answer_cycle(id));
+    return !irq_at(ring_request_cycle(id));
+  endfunction
+
   task automatic bring_up(input real limit_ns);
     watchdog_ns = limit_ns;
     coef_load("proto");
@@ -399,6 +420,9 @@
     note($sformatf("STATUS %h after the clk fault", data));
     if ((data & (FIFO_FULL | FIFO_EMPTY)) == 0)
       fail("neither FIFO_FULL nor FIFO_EMPTY after clk missed 10 edges");
+    if ((data & STICKY_BITS) != FIFO_FULL)
+      fail($sformatf("sticky STATUS bits %h after clk missed 10 edges, expected FIFO_FULL alone (%h)",
+                     data & STICKY_BITS, FIFO_FULL));
     wait_blocks(16);
     if (latency_last < latency_before - 1 || latency_last > latency_before + 1)
       fail($sformatf("latency %0d after the clk fault, %0d before", latency_last, latency_before));
@@ -419,12 +443,49 @@
     note($sformatf("STATUS %h after the fe_clk fault", data));
     if ((data & (FIFO_FULL | FIFO_EMPTY)) == 0)
       fail("neither FIFO_FULL nor FIFO_EMPTY after fe_clk missed 10 edges");
+    if ((data & STICKY_BITS) != FIFO_EMPTY)
+      fail($sformatf("sticky STATUS bits %h after fe_clk missed 10 edges, expected FIFO_EMPTY alone (%h)",
+                     data & STICKY_BITS, FIFO_EMPTY));
     wait_blocks(16);
     if (latency_last < latency_before - 1 || latency_last > latency_before + 1)
       fail($sformatf("latency %0d after the fe_clk fault, %0d before", latency_last, latency_before));
     reg_write(A_STATUS, STICKY_BITS);
     wait_blocks(32);
     expect_sticky_clear("32 blocks after the faults");
+
+    // Stop fe_clk as clk resumes, so that the write side stays in its restart while the core runs.
+    // The full event is then cleared once and must not come back until fe_clk runs again.
+    note("clk misses 10 rising edges, then fe_clk stops as clk resumes");
+    stream_break = 1'b1;
+    mark = first_valid_count;
+    @(negedge clk);
+    clk_skip = 20;
+    wait (clk_skip == 0);
+    fe_skip = 640;
+    reg_read(A_STATUS, data);
+    note($sformatf("STATUS %h with fe_clk stopped", data));
+    if ((data & STICKY_BITS) != FIFO_FULL)
+      fail($sformatf("sticky STATUS bits %h with fe_clk stopped after a clk fault, expected FIFO_FULL alone",
+                     data & STICKY_BITS));
+    reg_write(A_STATUS, FIFO_FULL);
+    repeat (40) @(posedge clk);
+    reg_read(A_STATUS, data);
+    if ((data & STICKY_BITS) != 32'h0)
+      fail($sformatf("sticky STATUS bits %h after FIFO_FULL was cleared with fe_clk stopped", data & STICKY_BITS));
+    if (fe_skip == 0)
+      fail("fe_clk ran again before the check of FIFO_FULL");
+    wait (fe_skip == 0);
+    @(posedge fe_clk);
+    #1.0;
+    stream_break = 1'b0;
+    wait_first_valid(mark, 1500, seen);
+    reg_read(A_STATUS, data);
+    note($sformatf("STATUS %h once fe_clk runs again", data));
+    if ((data & STICKY_BITS) != 32'h0)
+      fail($sformatf("sticky STATUS bits %h after fe_clk ran again, expected none", data & STICKY_BITS));
+    wait_blocks(16);
+    if (latency_last < latency_before - 1 || latency_last > latency_before + 1)
+      fail($sformatf("latency %0d after the double fault, %0d before", latency_last, latency_before));
     latency_report("clock faults");
   endtask
 
@@ -509,6 +570,7 @@
     int write_high;
     int idle_request;
     int busy_answer;
+    int changes;
     logic [3:0] status;
     logic [31:0] data;
     bit lost;
@@ -589,17 +651,32 @@
 
     note("irq follows IRQ_EN");
     check_irq(1'b1, "with a full queue");
-    set_control(control_reg & ~IRQ_EN);
+    changes = irq_changes;
+    reg_write_timed(A_CONTROL, control_reg & ~IRQ_EN, write_low, write_high);
+    control_reg = control_reg & ~IRQ_EN;
     repeat (4) @(posedge clk);
     check_irq(1'b0, "with IRQ_EN clear");
-    set_control(control_reg | IRQ_EN);
+    check_irq_change(changes, write_low, write_high, 1'b0, "after IRQ_EN was cleared");
+    changes = irq_changes;
+    reg_write_timed(A_CONTROL, control_reg | IRQ_EN, write_low, write_high);
+    control_reg = control_reg | IRQ_EN;
     repeat (4) @(posedge clk);
     check_irq(1'b1, "with IRQ_EN set again");
+    check_irq_change(changes, write_low, write_high, 1'b1, "after IRQ_EN was set again");
     reports_expect();
     repeat (4) @(posedge clk);
     check_irq(1'b0, "after the queue was read empty");
     reg_write(A_STATUS, REPORT_OVERFLOW | START_DROPPED);
     expect_sticky_clear("after clearing the overflow");
+
+    note("no interval start with INTERVAL_EN clear, at the shortest intervals");
+    for (int interval = 0; interval < 3; interval++) begin
+      reg_write(A_SWEEP_INTERVAL, 32'(interval));
+      repeat (100) @(posedge clk);
+      reg_expect(A_STATUS, ALIGNED, SWEEP_BUSY | STICKY_BITS | ALIGNED,
+                 $sformatf("STATUS with SWEEP_INTERVAL %0d and INTERVAL_EN clear", interval));
+    end
+    reg_expect(A_SWEEP_COUNT, 32'd0, 32'hFF, "SWEEP_COUNT with INTERVAL_EN clear");
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -607,6 +684,13 @@
   task automatic test_reload();
     int mark;
     bit seen;
+    logic [16:0] hot_set [256];
+    int edit_index;
+    int edits;
+    int request_cycle;
+    int answer_cycle;
+    int invalid0;
+    int checked0;
 
     bring_up(0.3e6);
     case_load(0, "stream");
@@ -646,6 +730,66 @@
     wait_first_valid(mark, 1200, seen);
     wait_blocks(48);
     expect_sticky_clear("after the reload");
+
+    note("one coefficient written while the stream runs");
+    case_load(0, "clipped_edit");
+    for (int i = 0; i < 16 * case_blocks[1]; i++)
+      if (in_mem[i] != in_mem[CASE_SAMPLES + i])
+        fail($sformatf("case clipped_edit differs from clipped in input word %0d", i));
+    for (int i = 0; i < 256; i++)
+      hot_set[i] = coef_mem[i];
+    coef_load("hot_edit");
+    edits = 0;
+    edit_index = 0;
+    for (int i = 0; i < coef_count; i++)
+      if (coef_mem[i] != hot_set[i]) begin
+        edits++;
+        edit_index = i;
+      end
+    if (edits != 1)
+      fail($sformatf("coefficient set hot_edit differs from hot in %0d values, the test needs one", edits));
+    while (last_file < 8 || last_file > case_blocks[1] - 40)
+      @(posedge clk);
+    mark = first_valid_count;
+    invalid0 = invalid_cycles;
+    edit_switched = 1'b0;
+    edit_old_blocks = 0;
+    edit_new_blocks = 0;
+    edit_slot = 0;
+    reg_write_timed(A_COEF + 16'(edit_index), {{16{coef_mem[edit_index][15]}}, coef_mem[edit_index][15:0]},
+                    request_cycle, answer_cycle);
+    wait_blocks(24);
+    note($sformatf("COEF[%0d] written between cycles %0d and %0d: %0d blocks with the old value up to cycle %0d, %0d with the new from cycle %0d",
+                   edit_index, request_cycle, answer_cycle, edit_old_blocks, edit_last_old_cycle, edit_new_blocks,
+                   edit_first_new_cycle));
+    if (!edit_switched || edit_new_blocks < 16)
+      fail($sformatf("%0d east blocks with the new coefficient after the write", edit_new_blocks));
+    if (edit_old_blocks == 0)
+      fail("no east block with the old coefficient before the write");
+    if (edit_switched && edit_first_new_cycle <= request_cycle)
+      fail($sformatf("new coefficient at the east port at cycle %0d, before the write reached the node at %0d",
+                     edit_first_new_cycle, request_cycle));
+    if (edit_old_blocks > 0 && edit_last_old_cycle > answer_cycle + LATENCY_BOUND)
+      fail($sformatf("old coefficient at the east port at cycle %0d, over %0d cycles after the write was answered at %0d",
+                     edit_last_old_cycle, LATENCY_BOUND, answer_cycle));
+    if (first_valid_count != mark || invalid_cycles != invalid0)
+      fail($sformatf("east_valid low in %0d cycles after a coefficient write", invalid_cycles - invalid0));
+    expect_sticky_clear("after the coefficient write");
+
+    note("overload pattern through step 3 of the channel transform");
+    set_control(control_reg & ~STREAM_EN);
+    stream_break = 1'b1;
+    reg_write(A_COEF + 16'(edit_index), {{16{hot_set[edit_index][15]}}, hot_set[edit_index][15:0]});
+    edit_slot = -1;
+    case_load(0, "overload");
+    checked0 = blocks_checked;
+    stream_start(0, 0);
+    while (last_file < case_blocks[0] - 1)
+      @(posedge clk);
+    if (blocks_checked - checked0 != case_blocks[0] - first_valid_file)
+      fail($sformatf("%0d blocks of case overload checked, %0d expected from file block %0d on",
+                     blocks_checked - checked0, case_blocks[0] - first_valid_file, first_valid_file));
+    expect_sticky_clear("after the overload pattern");
     latency_report("reload");
     note($sformatf("%0d east blocks checked bit for bit", blocks_checked));
   endtask
@@ -660,6 +804,7 @@
     int n;
     int id;
     int first;
+    int bytes_before;
     logic [3:0] status;
     logic [31:0] data;
     bit lost;
@@ -773,6 +918,7 @@
 
     note("runs of 1, 7, 9, 15 and 16 valid bytes are dropped");
     reg_write(A_THRESHOLD, 32'h11);
+    bytes_before = ring_out_bytes;
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h21), 1, 2, 0, id);
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h27), 7, 2, 0, id);
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h29), 9, 2, 0, id);
@@ -781,6 +927,8 @@
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h40), 8, 2, 0, id);
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h41), 8, 0, 0, id);
     ring_drain();
+    if (ring_out_bytes != bytes_before)
+      fail($sformatf("%0d bytes left ring_out for runs that are dropped", ring_out_bytes - bytes_before));
     reg_expect(A_THRESHOLD, 32'h11, 32'hFFFFFFFF, "THRESHOLD after runs that are not 8 bytes");
     ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_THRESHOLD, 32'h97), 7, 2, 0, id);
     reg_write(A_THRESHOLD, 32'h77);
@@ -985,6 +1133,28 @@
       outcome = {outcome, $sformatf("%0d%0d ", status, follow_status)};
     end
     note($sformatf("phases 0 to 24, status of the packet in flight and of the first read: %s", outcome));
+
+    note("core reset at each phase of a read, late in the ring cycle");
+    outcome = "";
+    for (int k = 0; k <= 24; k++) begin
+      ring_push_start(make_packet(8'd0, ST_PENDING, CMD_READ, A_ID, 32'h0BADBEEF), rc + 2, id, first);
+      ring_wait_until(first + k);
+      #37.0;
+      rst_n = 1'b0;
+      ring_wait_until(first + k + 2);
+      #12.0;
+      rst_n = 1'b1;
+      ring_result(id, status, data, lost);
+      if (lost)
+        fail($sformatf("read dropped across a core reset (late phase %0d)", k));
+      else if (status != ST_OK && status != ST_RESET)
+        fail($sformatf("read during a core reset (late phase %0d): status %0d", k, status));
+      else if (status == ST_OK && data != (32'h48430100 | 32'(taps)))
+        fail($sformatf("read of ID during a core reset (late phase %0d) returned %h with status OK", k, data));
+      outcome = {outcome, $sformatf("%0d ", status)};
+      ring_wait_until(rc + 9);
+    end
+    note($sformatf("late phases 0 to 24, status of the read in flight: %s", outcome));
     control_reg = 32'h0;
     accum_reg = 32'h0;
     threshold_reg = 32'h30;
@@ -1000,6 +1170,55 @@
     latency_report("after core resets");
     if (run_latency_max - run_latency_min > 1)
       fail($sformatf("port-to-port latency %0d to %0d across resets", run_latency_min, run_latency_max));
+
+    // Start each pulse just after a clock edge and end it 2 ns later, before the next edge of the clock
+    // that it resets, so that only the asynchronous assertion acts.
+    note("core reset pulse of 2 ns between clock edges, stream running");
+    set_threshold(8'h5C);
+    @(posedge clk);
+    #(fe_phase * clk_period + 1.0);
+    stream_break = 1'b1;
+    rst_n = 1'b0;
+    #2.0;
+    rst_n = 1'b1;
+    control_reg = 32'h0;
+    threshold_reg = 32'h30;
+    repeat (12) @(posedge ring_clk);
+    stream_break = 1'b0;
+    reg_expect(A_THRESHOLD, 32'h30, 32'hFFFFFFFF, "THRESHOLD after a short core reset");
+    reg_expect(A_STATUS, 32'h0, 32'hFFFFFFFF, "STATUS after a short core reset");
+    stream_start(0, 0);
+    wait_blocks(24);
+    expect_sticky_clear("after a short core reset");
+
+    note("front-end reset pulse of 2 ns between clock edges");
+    mark = first_valid_count;
+    @(posedge clk);
+    #(fe_phase * clk_period + 1.0);
+    stream_break = 1'b1;
+    fe_rst_n = 1'b0;
+    #2.0;
+    fe_rst_n = 1'b1;
+    @(posedge fe_clk);
+    #1.0;
+    stream_break = 1'b0;
+    wait_first_valid(mark, 1500, seen);
+    wait_blocks(24);
+    reg_expect(A_STATUS, ALIGNED, 32'hFFFFFFFF, "STATUS after a short front-end reset: no sticky bit");
+
+    note("ring reset pulse of 2 ns between clock edges");
+    ring_drain();
+    @(posedge ring_clk);
+    #(fe_phase * clk_period + 1.0);
+    ring_rst_n = 1'b0;
+    #2.0;
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    reg_expect(A_THRESHOLD, 32'h30, 32'hFFFFFFFF, "THRESHOLD after a short ring reset");
+    reg_expect(A_CONTROL, STREAM_EN, 32'hFFFFFFFF, "CONTROL after a short ring reset");
+    latency_report("after short resets");
+    if (run_latency_max - run_latency_min > 1)
+      fail($sformatf("port-to-port latency %0d to %0d across short resets", run_latency_min, run_latency_max));
     note($sformatf("%0d east blocks checked bit for bit", blocks_checked));
   endtask
 
