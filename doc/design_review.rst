@@ -79,8 +79,9 @@ plan. The status of each covering test is in the README and in ``runs/``.
        with the clock gates below its taps.
      - trial clock tree on the first placement, then the clock report at every corner
    * - R10
-     - Scan chains kept inside one clock domain are unbalanced: 200 and 250 flops against about
-       1,425, so a pattern shifts 27% longer.
+     - Scan chains kept inside one clock domain are unbalanced: the RTL has 392 flops on
+       ``fe_clk`` and 261 on ``ring_clk`` against about 1,154 in each core chain, so a pattern
+       shifts 22% longer than with balanced chains.
      - moderate
      - None. Chains that stay in one domain need no lockup latch and no path between clocks,
        and no requirement is affected.
@@ -108,8 +109,9 @@ plan. The status of each covering test is in the README and in ``runs/``.
      - After a clock fault fills the FIFO, realignment alone leaves the fill near the top, so
        the port-to-port delay stays about 5 cycles longer and the write side has no margin.
      - serious
-     - On an empty or full FIFO both ends restart through the crossing reset scheme, and
-       reading starts again at 6 words.
+     - On an empty FIFO the read side restarts. On a full one the write side holds until the
+       read side has discarded its words through the crossing's hold flag. Either way reading
+       starts again at 6 words, so the fill returns to its value after a reset.
      - bench run ``clockfault``: ``clk`` misses 10 edges (FIFO_FULL alone), then ``fe_clk``
        (FIFO_EMPTY alone), latency afterwards equal within one cycle
    * - S4

@@ -151,8 +151,10 @@ The stream realigns, which restarts that block count, on any of these events:
 * a sample in which ``fe_frame`` is not high exactly on slot 0 (``FRAME_ERROR`` is set). If
   ``fe_frame`` is high, that sample is slot 0 of a new block, otherwise samples are discarded until
   the next ``fe_frame``;
-* a crossing FIFO that runs empty or full (``FIFO_EMPTY`` or ``FIFO_FULL`` is set). Both ends of
-  the FIFO are then restarted as after a reset, and reading resumes when 6 words are seen.
+* a crossing FIFO that runs empty or full (``FIFO_EMPTY`` or ``FIFO_FULL`` is set). On empty the
+  read side stops. On full the write side stops and the read side discards what it holds, and
+  writing resumes once the read side has caught up. In both cases reading resumes when 6 words
+  are seen.
 
 Latency is counted from the cycle in which a block's slot-c sample is held in the FIFO read
 register to the cycle in which channel c of that block is at the east pins. It is the same for
@@ -398,7 +400,7 @@ behind it is in reset.
        crossing FIFO and of the register bridge. ``east_valid`` is low. Coefficients, the snapshot
        and the spectrum memories keep their contents. Ring packets for this node get RESET.
    * - ``fe_rst_n``
-     - Resets the capture flops' write side and both ends of the crossing FIFO. The stream
+     - Resets the write side of the crossing FIFO, and the read side restarts with it. The stream
        realigns once the reset ends. No sticky status bit is set, and settings, sweeps and
        reports are not touched. A capture in progress starts again on the next valid block.
    * - ``ring_rst_n``

@@ -47,6 +47,11 @@ for I and Q alike. The products are 26 bits and the sum is kept in full. The fil
 needs only the last TAPS blocks, so a block's output is exact once TAPS - 1 earlier blocks have
 entered.
 
+TAPS is 4, so the bank holds 64 coefficients and the delay line 49 complex samples. Of the four
+to six taps that the requirements allow, four give the cell count nearest the planned 40,000 with
+the synthesis recipe that closes the core clock. The run record Synthesis recipe and TAPS gives
+the counts and the adjacent-channel rejection at each tap count.
+
 Channel transform
 ~~~~~~~~~~~~~~~~~
 
@@ -86,27 +91,75 @@ clipped at the west port saturates.
 Pipeline and latency
 ~~~~~~~~~~~~~~~~~~~~
 
+The interface defines the latency from a block's slot-c sample in the FIFO read register to
+channel c of that block at the east pins. Channel c leaves in slot c of the output block, so you
+can follow slot 15 alone: it is in the FIFO read register in cycle 0, and channel 15 of its block
+is on the east pins in cycle 40.
+
 .. list-table::
    :header-rows: 1
 
    * - Stage
+     - Unit
      - Cycles
-   * - FIFO read register to the delay line
+   * - Delay line, first register
+     - ``pfb_filter``
      - 1
-   * - Multiply, two stages
+   * - Partial products of the signed high and unsigned low sample halves
+     - ``pfb_filter``
+     - 1
+   * - Products joined
+     - ``pfb_filter``
+     - 1
+   * - Pair sums, with the rounding constant
+     - ``pfb_filter``
+     - 1
+   * - Final sum, shift and saturation (filter output)
+     - ``pfb_filter``
+     - 1
+   * - Wire stage, I and Q swapped
+     - ``ifft16``
+     - 1
+   * - Butterflies over spans 8 and 4
+     - ``ifft16``
      - 2
-   * - Adder tree, rounding and saturation
+   * - Twiddle product, carry-save rows and final add
+     - ``ifft16``
      - 2
-   * - Transform, last input to first output
-     - to be set by the RTL
-   * - Sixteen outputs of the block
+   * - Butterflies over spans 2 and 1
+     - ``ifft16``
+     - 2
+   * - Reorder to natural order, buffers of 7 and 2 words
+     - ``ifft16``
+     - 9
+   * - Output register, I and Q swapped back
+     - ``ifft16``
+     - 1
+   * - Channels 0 to 14 of the block, ahead of channel 15
+     - ``ifft16``
      - 15
-   * - Reorder to natural order
-     - to be set by the RTL
-   * - Rounding and east flops
-     - 2
+   * - Wire stage
+     - ``east_tx``
+     - 1
+   * - Rounding and saturation
+     - ``east_tx``
+     - 1
+   * - East flops
+     - ``east_tx``
+     - 1
    * - Total
-     - at most 48
+     -
+     - 40
+
+The filter takes 5 cycles, the transform 32 (17 from the block's last input to its first output,
+then 15 more to channel 15) and the east port 3. The two wire stages break the long paths from
+the filter in the west third to the transform in the middle, and from there to the east edge.
+The pipeline never stalls and holds no state that depends on the FIFO's phase, so the count is
+the same for every channel, block and reset. It does not depend on TAPS either, because tap 0
+is taken from the first register of the delay line. The latency check
+(``scripts/latency_report.sh``) measured 40 cycles at TAPS = 4 after power-on and after three
+core and three front-end resets, at ``fe_clk`` phases from 0.4 to 12.1 ns. That leaves 8 cycles
+of the 48 allowed.
 
 Search and spectrum
 -------------------
@@ -170,13 +223,155 @@ of the other 127 bins. The report word is given in the interface document.
 Schedule
 ~~~~~~~~
 
-A channel takes 7 stages of 64 butterflies, with a drain between stages so that no read passes a
-pending write, and then the power drain and the compare. The count is set by the RTL and is at most
-640 cycles. A sweep takes the capture, at most 16 cycles of waiting for channel 0 plus 2048, and 16
-channel searches, within 12,288 cycles.
+The engine issues one butterfly read a cycle. A butterfly writes back 5 cycles after its read
+(macro read, add and rounding, two twiddle stages, write register), so the engine waits 5 idle
+cycles after the last read of a stage, and the first read of the next stage comes in the cycle
+after the last write. No read therefore passes a pending write. Stage 6 writes nothing back and
+needs no drain. The last butterfly then passes through the power and accumulation pipeline, and
+the compare takes the threshold product one threshold bit a cycle.
 
-Clocks and resets
------------------
+.. list-table:: One channel
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Channel start and first address
+     - 2
+   * - Stages 0 to 5, 64 reads and 5 drain cycles each
+     - 414
+   * - Stage 6, 64 reads
+     - 64
+   * - Macro read, butterfly, hand-over to the power unit
+     - 3
+   * - Square, power, shift, accumulate and write
+     - 4
+   * - Channel total and peak closed
+     - 1
+   * - Compare operands loaded
+     - 1
+   * - Threshold product, bit-serial
+     - 8
+   * - Compare
+     - 1
+   * - Result, next channel started in the cycle after
+     - 1
+   * - Total
+     - 499
+
+``SEARCH_CYCLES`` counts from the first read to the result, so it reads 499 - 2 = 497 against the
+640 allowed. The capture is armed 2 cycles after a start is accepted and waits 0 to 15 cycles for
+channel 0. Its last word is written 2,047 cycles after its first, and the search starts 2 cycles
+later. The 16 channels take 16 x 499 = 7,984 cycles, and the sweep ends in the cycle after the
+last result. ``SWEEP_CYCLES`` therefore reads 2 + (0 to 15) + 2,047 + 2 + 7,984 = 10,035 to
+10,050 against the 12,288 allowed.
+
+Crossings
+---------
+
+Crossing FIFO
+~~~~~~~~~~~~~
+
+The crossing FIFO (``cdc_fifo``) holds 16 words of 21 bits, {``fe_frame``, ``fe_i``, ``fe_q``}.
+The write side writes on every ``fe_clk`` cycle. The read side starts when it sees 6 words and
+then reads on every ``clk`` cycle. Each pointer reaches the other side in Gray code through three
+flops, so each side sees the other's pointer 3 to 4 cycles late, depending on the phase of
+``fe_clk``. When reading starts the FIFO therefore already holds about 10 words, and the write
+side, which sees the read pointer just as late, sees more. In a simulation of the FIFO alone at
+``fe_clk`` phases across the whole period, the write side peaked at 12 of 16, and at 13 with
+coincident clock edges, while the read side saw 7 in steady running. Depth 16 with a start at 6
+therefore leaves at least 3 words before full and 7 before empty. With 8 words and a start at
+half full, the write side sees the FIFO full two cycles after reading starts at every phase
+(design review, R2).
+
+.. list-table:: Restarts
+   :header-rows: 1
+
+   * - Event
+     - What the FIFO does
+     - Status
+   * - The read side finds no word after it has started
+     - The read side stops and starts again when it sees 6 words. The write side carries on.
+     - ``FIFO_EMPTY``
+   * - The write side finds 16 words
+     - The write side stops writing and raises its hold flag. The read side sees the flag through
+       two flops and discards its words by taking the write pointer. Once the write side sees the
+       FIFO empty, it drops the flag and writes again, and reading starts at 6 words.
+     - ``FIFO_FULL``, when the full flag reaches the read side
+   * - A reset of either end
+     - The end in reset raises its hold flag, which stays up for some cycles after the reset ends
+       (see Resets). Meanwhile the other end stops writing, or discards as for a full FIFO.
+     - none
+
+Every restart leaves a gap in the sample valid, so the stream realigns, and reading always starts
+again at 6 seen words. The fill, and with it the port-to-port delay, returns to its value after a
+reset, within the crossing's one cycle.
+
+Register bridge and ring node
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register bridge (``reg_bridge``) is a two-phase request and acknowledge handshake: the ring
+end holds address, data and command stable from its request toggle to the acknowledge, and the
+core end holds the read data stable from its acknowledge toggle to the next request. Both toggles
+cross through three flops.
+
+The ring node holds every byte for a fixed 16 ``ring_clk`` cycles. It decides on a packet when it
+samples the idle cycle after byte 7, issues the request at the next edge, and patches the status,
+and for a read the data, into the packet in the cycle before byte 1 leaves. The table follows the
+worst case. E is the ``ring_clk`` edge that samples byte 7, and t0 is edge E + 2, which launches
+the request toggle. Core edges are counted from t0, and the first one may miss the toggle.
+
+.. list-table:: Worst request round trip
+   :header-rows: 1
+
+   * - Step
+     - Clock edge
+     - Latest time after t0
+   * - Idle cycle sampled, run confirmed as 8 bytes
+     - ``ring_clk`` E + 1
+     -
+   * - Request toggle and held request launched
+     - ``ring_clk`` E + 2
+     - 0
+   * - Toggle out of the third flop
+     - ``clk`` 4th
+     - 50 ns
+   * - Request accepted, register file request
+     - ``clk`` 5th
+     - 62.5 ns
+   * - Register file answer, spectrum read in parentheses
+     - ``clk`` 6th (9th)
+     - 75 ns (112.5 ns)
+   * - Acknowledge toggle
+     - ``clk`` 7th (10th)
+     - 87.5 ns (125 ns)
+   * - Acknowledge taken by the first flop
+     - ``ring_clk`` E + 5
+     - 150 ns
+   * - Acknowledge out of the third flop
+     - ``ring_clk`` E + 7
+     - 250 ns
+   * - Answer recorded in the node
+     - ``ring_clk`` E + 8
+     - 300 ns
+   * - Latest edge at which the answer can be recorded
+     - ``ring_clk`` E + 9
+     - 350 ns
+   * - Byte 1 leaves, 16 cycles after it was sampled at E - 6
+     - ``ring_clk`` E + 10
+     - 400 ns
+
+A spectrum read holds the request for one cycle and spends 2 cycles in the spectrum unit (macro
+read and read-data flop), so the register file answers 4 cycles after the request instead of 1.
+Even then the acknowledge toggle comes at least 25 ns before edge E + 5, so the first flop takes
+it cleanly. The worst case records the answer one ring cycle before it is needed, and the
+acknowledge could come 75 ns later (before E + 6, less the flop's setup time) and still be in
+time. The node asserts this in the RTL (``answer_before_status_byte``).
+
+Clocks, resets and modes
+------------------------
+
+Clocks
+~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -197,20 +392,266 @@ Clocks and resets
      - 50 ns, asynchronous
      - ring node and the ring end of the register bridge
 
+The core tree starts at the ``clk`` pin in the middle of the north edge and comes down through
+the centre gap of the north macro row, between ``u_snap_1`` and ``u_snap_2``, to a root in the
+middle of the band. From the root a balanced trunk of large clock buffers, about 1 mm apart, runs
+east and west along the band. The clock gates sit below the trunk taps, and the macro clock pins
+hang on branches, ``clk1`` from the band side and ``clk0`` through the gaps between the macros.
+No flop and no gated clock is placed in a gap or an outer channel. The tree must stay within
+3.5 ns of insertion delay and 0.7 ns of skew at ss, and the design review (R9) estimates 2.6 to
+2.9 ns for this trunk. The 38 east flops share one leaf, which also drives ``east_clk`` (see East
+lanes).
+
+The ``fe_clk`` tree is local to the west pin group and serves the capture flops, the write side
+of the FIFO with its storage, and the synchronizers into ``fe_clk``, within 3.0 ns of insertion
+delay and 0.5 ns of skew. The ``ring_clk`` tree serves the ring node and the ring end of the
+bridge below the centre gap of the north row. The requirements give it no insertion or skew
+limit, and the ring budgets count from its mean arrival at the registers.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Gate
+     - Gated logic
+     - Open while
+   * - ``u_filter/u_line_gate``
+     - delay line
+     - a sample comes from the FIFO
+   * - ``u_filter/g_coef[n].u_gate``, 64 gates
+     - coefficient word n
+     - a coefficient write lands on word n
+   * - ``u_snap_writer/u_writer_gate``
+     - snapshot writer
+     - from the capture start to one cycle after the last write
+   * - ``u_search/u_engine_gate``
+     - address generator, read-data flops and butterfly pipeline of the search engine
+     - a channel starts, and while a butterfly is in flight
+   * - ``u_spec/u_spectrum_gate``
+     - power, accumulation, floor, peak and compare, and the spectrum read-data flops
+     - the power pipeline or the compare is busy, or a ring read of the spectrum is in flight
+
+Every gate is a ``sky130_fd_sc_hd__sdlclkp_4`` in the ``clock_gate`` wrapper, with ``scan_en`` on
+its test enable. The macros take the ungated ``clk``, and their chip selects stop them between
+accesses. Between sweeps the snapshot writer, the engine and the spectrum logic stay idle with
+their gates closed.
+
+Resets
+~~~~~~
+
 Each reset is asserted asynchronously and released by a two-flop ``reset_sync`` in its own domain.
-The raw resets reach nothing else. Each end of a crossing learns that the other domain is in reset
-through a two-flop synchronizer of the other domain's synchronized reset. It then blocks
-transfers and clears its crossing state synchronously, in its own clock, and releases it once the
-other domain is out of reset. Toggles and Gray pointers cross through three flops, one more than
+The raw resets reach nothing else. Each end of a crossing learns that the other end is in reset
+through a two-flop synchronizer of a hold flag from the other end, as listed below. It then
+blocks transfers and clears or discards its crossing state synchronously, in its own clock, and
+resumes once the flag falls. Toggles and Gray pointers cross through three flops, one more than
 that blocking signal, so a change caused by the other end's reset never arrives before the block.
 
-The crossing FIFO holds 16 words of 21 bits. Its read side starts when it sees 6 words. When the
-read side finds it empty, or the write side finds it full, both ends restart through the same
-scheme, and reading starts again at 6 words. The register bridge is a two-phase request and
-acknowledge handshake: the ring end holds address, data and command stable from its request
-toggle to the acknowledge, and the core end holds the read data stable from its acknowledge
-toggle to the next request.
+.. list-table::
+   :header-rows: 1
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. Every reset synchronizer is then bypassed,
-and every clock gate passes its clock. The snapshot writer, the engine, the spectrum logic, the
-delay line and the coefficient bank are behind clock gates.
+   * - Crossing end
+     - Flag that it sees
+     - The flag is raised
+   * - FIFO write side
+     - hold flag of the read side
+     - during a core reset and for 13 ``clk`` cycles after it
+   * - FIFO read side
+     - hold flag of the write side
+     - during a front-end reset and for 13 ``fe_clk`` cycles after it, and while the write side
+       is full
+   * - Bridge, core end
+     - synchronized reset of the ring end
+     - during a ring reset
+   * - Bridge, ring end
+     - not-ready flag of the core end
+     - during a core reset, then for at least 8 ``clk`` cycles and until the core end sees the
+       request toggle low
+
+Control flops carry an asynchronous reset from their domain's synchronizer. Data registers,
+including the data registers of the crossings, carry none.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
+In ``func`` mode ``scan_en`` and ``test_mode`` are 0. In ``shift`` mode both are 1, and the
+tester drives ``clk``, ``fe_clk`` and ``ring_clk`` at 25 MHz (40 ns). Every reset synchronizer is
+then bypassed, and every clock gate passes its clock. Every scan chain stays inside one clock
+domain, so shift mode needs no lockup latch and has no path between clocks.
+
+.. list-table:: Scan chains at TAPS = 4
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Contents
+     - Flops
+   * - 0
+     - ``fe_clk``
+     - capture flops, FIFO write side and storage, synchronizers into ``fe_clk``, front-end
+       reset synchronizer
+     - 392
+   * - 1
+     - ``ring_clk``
+     - ring node, ring end of the bridge, synchronizers into ``ring_clk``, ring reset
+       synchronizer
+     - 261
+   * - 2 to 7
+     - ``clk``
+     - all other flops, split evenly
+     - 6,922 in all, about 1,154 each
+
+The counts are those of the elaborated RTL, 7,575 flops in all. Balanced chains would hold 947
+each, so every pattern shifts 22% longer than with balanced chains. The design review (R10) found
+this imbalance and left it, because no requirement is affected. Its estimate of 200 flops for
+chain 0 left out the 336 storage flops of the FIFO, which are written on ``fe_clk``.
+
+Port timing
+-----------
+
+West lanes
+~~~~~~~~~~
+
+Each west lane changes 5.0 to 6.5 ns after a rising ``fe_clk`` edge at the pins and is captured
+on the next rising edge. With the uncertainties, the data-minus-clock delay from the pins to a
+capture flop may then lie anywhere from about -4.9 to +5.6 ns, less the flop's own hold and setup
+times, so neither check binds. What binds is the lane band: at
+each corner the data-minus-clock arrivals at the 21 capture flops must lie within 1.0 ns of each
+other, so that every lane is sampled at the same point of its eye. The capture flops
+(``fe_capture``) are therefore placed as one group beside the west pin group, each next to its
+pin, with their clock pins on one leaf of the ``fe_clk`` tree, whose pin is at the centre of the
+group. The data paths are then short unbuffered wires of similar length, and the band is their
+spread plus the skew of that leaf, which placement must keep under 1.0 ns. A buffer in one lane,
+or a capture flop placed away from the group, would break it.
+
+East lanes
+~~~~~~~~~~
+
+Every east lane must change within 0.8 ns of its rising ``east_clk`` edge at the pins, at both
+corners. The constraints check each lane against the ``east_clk`` edge that it leaves with, as an
+output delay of +0.8 ns (min) and -0.8 ns (max). With 0.4 ns of setup and 0.05 ns of hold
+uncertainty, data minus clock at the pins must lie between -0.8 + 0.05 = -0.75 ns and
+0.8 - 0.4 = +0.40 ns, at ss and at ff. The window is 1.15 ns wide and centred on -0.175 ns.
+
+The 38 east flops (``east_tx``) sit in one cluster against the east edge, beside the east pin
+group, and share one leaf of the core tree. ``east_clk`` is driven from the same leaf through
+``u_east/u_east_clk_buf`` and a matched delay, so that the clock path from the leaf to the
+``east_clk`` pin equals a lane's path (flop clock-to-output and the wire to its pin) plus 0.175 ns.
+Data minus clock then sits in the middle of the window, with 0.575 ns on each side for the spread
+of the 38 lanes and for the difference between the corners. The insertion delay of the leaf
+cancels, because data and clock both start from it. The lanes and the clock path are built from
+similar cells and wires of similar length, with the ``east_clk`` pin at the centre of the group,
+so that they scale together between ss and ff.
+
+Floorplan and power
+-------------------
+
+Outline
+~~~~~~~
+
+The outline is 1.6 to 1, long from west to east, sized for 46% utilization of cells and macros at
+the floorplan. The floorplan script measures the synthesized cell area and the macro area
+(8 x 683.1 x 416.54 um = 2,276,308 um2) and sets
+
+    core area = (cell area + macro area) / 0.46
+
+    core height = sqrt(core area / 1.6), core width = 1.6 x core height
+
+rounded to whole sites (0.46 um) and rows (2.72 um). The die adds outer channels of at least 60 um
+on the north and south, in whole rows chosen so that both macro rows can be set on their grid
+(see Macro rows), and 1.6 x 60 = 96 um on the west and east, so that the die keeps the core's
+aspect.
+
+.. list-table:: Floorplan of the TAPS = 6 trial
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cell area
+     - 513,629 um2
+   * - Core
+     - 3,115.12 x 1,952.96 um, at (96.14, 65.28)
+   * - Die
+     - 3,307.40 x 2,083.52 um
+   * - Utilization at the floorplan
+     - 45.9%
+   * - Gap between macros, and at the row ends
+     - 76.36 um
+   * - Band between the macro rows
+     - 1,115.26 um
+
+These figures come from the last floorplan run, which took the TAPS = 6 netlist. At TAPS = 4 the
+442,000 um2 of cells in the synthesis record give, by the same formula, a core of about
+3,075 x 1,922 um with gaps of about 68 um. The figures of the TAPS = 4 run replace both.
+
+Macro rows
+~~~~~~~~~~
+
+The four snapshot macros form the north row in orientation MX, flush with the north edge of the
+core, and the four spectrum macros form the south row in R0, flush with the south edge. Each row
+spaces its macros evenly, with five equal gaps including the row ends, and the floorplan stops if
+a gap comes out under 60 um. Each row is moved by less than a row height so that the top edges of
+its macros lie 0.8 um above a multiple of 6.9 um, the offset that routed. The orientations turn
+port 1 (read data, ``clk1``) of every macro toward the band, and port 0 (write inputs, ``dout0``
+unused) toward the outer channel, which it reaches through the gaps. Placement blockages cover
+the gaps and the row ends over the full macro height, so standard cells sit only in the band,
+and tap cells keep a 2 um halo from the macros.
+
+The macro has a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate it by 10%, and
+every timing figure on a macro path is an estimate. In that view read data leave ``dout1`` 0.38
+to 0.53 ns after the falling edge of ``clk1``, and ``dout1`` may carry 27.6 fF, so a read leaves
+a little under half a period to the read-data flop (estimate). The read-data flops of the engine
+and the spectrum unit therefore sit next to the port 1 pins. The write inputs come from flops in
+the band through the gaps and have a full period.
+
+Middle band
+~~~~~~~~~~~
+
+The band carries the stream from west to east: capture and FIFO at the west edge, the filter in
+the west third, the transform in the middle and ``east_tx`` against the east edge. The search
+engine and the spectrum logic sit in the middle of the band between the two rows, next to the
+port 1 pins that they read. The ring node and the register file sit below the centre gap of the
+north row, near the ring pins.
+
+Pins
+~~~~
+
+Each group is centred on the middle of its edge. ``fe_clk`` and ``east_clk`` are at the centres
+of their groups, and ``clk`` is above the centre gap of the north row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pitch
+     - Pins in order
+   * - West, from south to north
+     - met3
+     - 2.72 um
+     - ``fe_i[0]`` to ``fe_i[9]``, ``fe_frame``, ``fe_clk``, ``fe_q[0]`` to ``fe_q[9]``
+   * - East, from north to south
+     - met3
+     - 2.72 um
+     - ``east_i[0]`` to ``east_i[15]``, ``east_frame``, ``east_valid``, ``east_chan[0]``,
+       ``east_clk``, ``east_chan[1]`` to ``east_chan[3]``, ``east_q[0]`` to ``east_q[15]``
+   * - North, from west to east
+     - met4
+     - 2.76 um
+     - ``ring_in[0]`` to ``ring_in[7]``, ``ring_in_valid``, ``ring_clk``, ``ring_rst_n``,
+       ``rst_n``, ``clk``, ``fe_rst_n``, ``irq``, ``ring_out_valid``, ``ring_out[0]`` to
+       ``ring_out[7]``
+   * - South, from west to east
+     - met4
+     - 2.76 um
+     - ``scan_in[0]`` to ``scan_in[7]``, ``scan_en``, ``test_mode``, ``scan_out[0]`` to
+       ``scan_out[7]``
+
+Power grid and layers
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid has met1 rails, 0.48 um wide, along every row, met4 vertical straps 1.6 um wide at a
+27.14 um pitch over the standard cells, and met5 horizontal straps 1.6 um wide at a 27.2 um pitch
+across the whole core and over the macros. Vias join met1 to met4 and met4 to met5, and each
+macro's own met4 ring and straps are joined to the met5 straps above them. The block's ``VDD``
+and ``VSS`` pins are on met5. Tap cells are at most 14 um apart in every row. Signals route on
+met1 to met4 only, and clock nets on met3 and met4. The grid must keep the static IR drop within
+3% of each rail, with 5 mW for each macro.
