@@ -1,0 +1,138 @@
+# Helena-CHN build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+PROJECT_DIR := $(CURDIR)
+FLOW_DIR := build/flow
+LOG_DIR := $(FLOW_DIR)/logs
+SUM_DIR := $(FLOW_DIR)/sums
+NUM_CORES := 8
+export NUM_CORES
+
+PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+SLOW_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_KIT_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
+SRAM_KIT_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
+SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+
+OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+SIGNOFF_CONFIG := signoff/helena_chn.toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: all synth floorplan scan place cts-trial early check-floorplan ci clean
+all: cts-trial
+
+# Content checksums: a stage reruns only when one of its inputs changed by
+# content, because a checksum file is rewritten only when its sum differs.
+.PHONY: FORCE
+FORCE:
+$(SUM_DIR)/%.md5: % FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+sums = $(addprefix $(SUM_DIR)/,$(addsuffix .md5,$(1)))
+
+# Run-time SRAM views
+# The flow's Liberty copy drops the 0.04 ns input slew limit, which no cell
+# meets at the slow corner and which would stop repair_design. Sign-off keeps
+# the kit's view and holds those pins to the SDC's limit instead.
+$(SRAM_LIB): $(SRAM_KIT_LIB)
+	@mkdir -p $(dir $@)
+	sed '/max_transition *: *0\.04 *;/d' $< > $@
+
+# The LEF copy gives every input pin a gate area, so that antenna repair
+# protects the nets into the macro.
+$(SRAM_LEF): $(SRAM_KIT_LEF)
+	@mkdir -p $(dir $@)
+	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin=0; next} /^ *PORT/{pin=0} {print}' $< > $@
+
+views: $(SRAM_LEF) $(SRAM_LIB)
+.PHONY: views
+
+# Synthesis
+ORFS_RESULTS := $(FLOW_DIR)/orfs/results/sky130hd/helena_chn/base
+FLOW_SDC := constraints/helena_chn.flow.sdc constraints/helena_chn.func.sdc
+SYNTH_INPUTS := $(RTL_FILES) flow/config.mk $(FLOW_SDC)
+
+synth: $(FLOW_DIR)/synth.odb
+$(FLOW_DIR)/synth.odb: $(call sums,$(SYNTH_INPUTS)) $(SRAM_LEF) $(SRAM_LIB)
+	@mkdir -p $(LOG_DIR)
+	rm -rf $(FLOW_DIR)/orfs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile synth \
+	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	  PROJECT_DIR=$(PROJECT_DIR) \
+	  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_FILES))" \
+	  WORK_HOME=$(PROJECT_DIR)/$(FLOW_DIR)/orfs \
+	  SRAM_LEF=$(PROJECT_DIR)/$(SRAM_LEF) \
+	  SRAM_LIB=$(PROJECT_DIR)/$(SRAM_LIB) \
+	  LIB_FILES="$(SLOW_LIB) $(PROJECT_DIR)/$(SRAM_LIB)" \
+	  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+	  NUM_CORES=$(NUM_CORES) 2>&1 | tee $(LOG_DIR)/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+
+# Own stages, each from the database of the stage before
+STAGE_SETUP := flow/load.tcl flow/settings.tcl
+
+floorplan: $(FLOW_DIR)/floorplan.odb
+$(FLOW_DIR)/floorplan.odb: $(call sums,$(FLOW_DIR)/synth.odb flow/floorplan.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+
+scan: $(FLOW_DIR)/scan.odb
+$(FLOW_DIR)/scan.odb: $(call sums,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl
+
+place: $(FLOW_DIR)/place.odb
+$(FLOW_DIR)/place.odb: $(call sums,$(FLOW_DIR)/scan.odb flow/place.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+
+cts-trial: $(FLOW_DIR)/cts_trial.odb
+$(FLOW_DIR)/cts_trial.odb: $(call sums,$(FLOW_DIR)/place.odb flow/cts_trial.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/cts_trial.log flow/cts_trial.tcl
+
+# Checks on the placed design
+early: $(FLOW_DIR)/place.odb
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(FLOW_DIR)/signoff-early --early $(FLOW_DIR)/place.odb
+
+check-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_DATABASE=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Continuous integration
+ci:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(FLOW_DIR)/signoff-only || status=1; \
+	$(MAKE) --no-print-directory place || status=1; \
+	$(MAKE) --no-print-directory early || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	if [ $$status -ne 0 ]; then echo "make ci: FAILED"; else echo "make ci: passed"; fi; \
+	exit $$status
+
+# Reference model: self-checks, then the bench's expected data
+model:
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1 python3 model/check_model.py
+	OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 PYTHONDONTWRITEBYTECODE=1 python3 model/gen_cases.py
+.PHONY: model
+
+# Picture of the placed layout for the README
+runs/place.png: $(FLOW_DIR)/place.odb scripts/layout_picture.py
+	echo "read_db $(FLOW_DIR)/place.odb; write_def $(FLOW_DIR)/place.def" > $(FLOW_DIR)/picture.tcl
+	$(OPENROAD) $(FLOW_DIR)/picture.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/place.def $@ \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_LEF)
+picture: runs/place.png
+.PHONY: picture
+
+include flow/checks.mk
+
+clean:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,28 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at ss_100C_1v60 in ``func`` with the
+flow's parasitic estimate unless the row says otherwise; hold is at ff_n40C_1v95 where it was
+measured. Figures that involve a macro rest on its typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - Synthesis recipes and TAPS (`synthesis_size.rst`)
+     - 116bf89
+     - synthesis
+     - +4.19 to -8.51 (no wires)
+     -
+     - not run
+     - not run
+     - not run
+     - 437,000 to 513,000 um2 of cells

@@ -1,0 +1,94 @@
+#!/usr/bin/env bash
+# Channel latency report
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/checks/latency
+bound=48
+blocks=24
+swaps=()
+
+fail() {
+  echo "latency: $*"
+  echo "LATENCY FAIL"
+  exit 1
+}
+
+# read options
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --bound) bound=$2; shift 2 ;;
+    --blocks) blocks=$2; shift 2 ;;
+    --swap) swaps+=("$2"); shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    *) echo "usage: $0 [--bound CYCLES] [--blocks N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"; exit 2 ;;
+  esac
+done
+
+# check tools and kit models
+for tool in verilator python3; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+for model in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
+  [ -f "$model" ] || fail "missing kit model $model"
+done
+
+mkdir -p "$build"
+rm -rf "$build/obj" "$build"/*.log
+
+# list the RTL from design.json, with scratch copies swapped in
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+for swap in "${swaps[@]+"${swaps[@]}"}"; do
+  original=${swap%%=*}
+  copy=${swap#*=}
+  case "$copy" in
+    build/*) ;;
+    *) fail "a swapped-in copy must lie under build/: $copy" ;;
+  esac
+  [ -f "$copy" ] || fail "missing swapped-in copy $copy"
+  found=0
+  for index in "${!files[@]}"; do
+    if [ "${files[$index]}" = "$original" ]; then
+      files[$index]=$copy
+      found=1
+    fi
+  done
+  [ "$found" = 1 ] || fail "$original is not in design.json"
+  echo "latency: using $copy in place of $original"
+done
+missing=0
+for file in "${files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "latency: missing RTL file $file"
+    missing=1
+  fi
+done
+[ "$missing" = 0 ] || fail "RTL incomplete"
+
+# build
+echo "latency: building ${#files[@]} RTL files with $(verilator --version)"
+if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+    -DFUNCTIONAL -DUNIT_DELAY= --top-module latency_tb -Mdir "$build/obj" \
+    tests/latency/latency_tb.sv "${files[@]}" \
+    -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" -v "$sram" \
+    > "$build/build.log" 2>&1; then
+  grep -A3 "^%Error" "$build/build.log" | head -n 40 || true
+  fail "Verilator could not build the testbench, see $build/build.log"
+fi
+
+# simulate
+echo "latency: measuring $blocks blocks after power-on and after each of six resets, bound $bound cycles"
+status=0
+timeout 1800 "$build/obj/Vlatency_tb" +bound="$bound" +blocks="$blocks" > "$build/sim.log" 2>&1 || status=$?
+grep -v "^- \|Reading \|Writing " "$build/sim.log" || true
+[ "$status" = 0 ] || fail "the simulation ended with status $status"
+if grep -q "^%Error\|Assertion failed" "$build/sim.log"; then
+  fail "the design reported an error during the run"
+fi
+grep -q '^LATENCY PASS' "$build/sim.log" && ! grep -q '^LATENCY FAIL' "$build/sim.log" || fail "latency target missed or run incomplete, see $build/sim.log"
+echo "latency: pass"

@@ -1,0 +1,121 @@
+#!/usr/bin/env bash
+# Four-state output check
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+cd "$root"
+
+build=build/checks/xcheck
+cycles=4000
+swaps=()
+
+fail() {
+  echo "xcheck: $*"
+  echo "XCHECK FAIL"
+  exit 1
+}
+
+# read options
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --cycles) cycles=$2; shift 2 ;;
+    --swap) swaps+=("$2"); shift 2 ;;
+    --build) build=$2; shift 2 ;;
+    *) echo "usage: $0 [--cycles N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"; exit 2 ;;
+  esac
+done
+
+# check tools and kit models
+for tool in iverilog vvp python3; do
+  command -v "$tool" > /dev/null || fail "$tool not found"
+done
+icarus=$(iverilog -V 2>&1 | sed -n 1p)
+case "$icarus" in
+  *"version 13."*) ;;
+  *) fail "Icarus Verilog 13 expected, found: $icarus" ;;
+esac
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+for model in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
+  [ -f "$model" ] || fail "missing kit model $model"
+done
+
+mkdir -p "$build"
+rm -f "$build"/*.vvp "$build"/*.log
+
+# list the RTL from design.json, with scratch copies swapped in
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+for swap in "${swaps[@]+"${swaps[@]}"}"; do
+  original=${swap%%=*}
+  copy=${swap#*=}
+  case "$copy" in
+    build/*) ;;
+    *) fail "a swapped-in copy must lie under build/: $copy" ;;
+  esac
+  [ -f "$copy" ] || fail "missing swapped-in copy $copy"
+  found=0
+  for index in "${!files[@]}"; do
+    if [ "${files[$index]}" = "$original" ]; then
+      files[$index]=$copy
+      found=1
+    fi
+  done
+  [ "$found" = 1 ] || fail "$original is not in design.json"
+  echo "xcheck: using $copy in place of $original"
+done
+missing=0
+for file in "${files[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "xcheck: missing RTL file $file"
+    missing=1
+  fi
+done
+[ "$missing" = 0 ] || fail "RTL incomplete"
+
+# Move the memory declaration of the SRAM model ahead of its first use, in a
+# run-time copy, because Icarus cannot elaborate the kit's model as it lies
+# (mem is used in a $display before it is declared).
+declaration='^ *reg \[DATA_WIDTH-1:0\] *mem \[0:RAM_DEPTH-1\];'
+[ "$(grep -c "$declaration" "$sram")" = 1 ] || fail "SRAM model layout not as expected: $sram"
+sed -e "/$declaration/d" \
+    -e '/^ *reg  *csb0_reg;/i\  reg [DATA_WIDTH-1:0] mem [0:RAM_DEPTH-1];' \
+    "$sram" > "$build/sram_model.v"
+[ "$(diff "$sram" "$build/sram_model.v" | grep -c '^[<>]')" = 2 ] || fail "SRAM model copy differs by more than the moved line"
+echo "xcheck: SRAM model $sram, read through $build/sram_model.v (declaration of mem moved up)"
+
+# compile
+echo "xcheck: compiling ${#files[@]} RTL files with $icarus"
+if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY= -s xcheck_tb -o "$build/xcheck.vvp" \
+    tests/xcheck/xcheck_tb.sv "${files[@]}" \
+    -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" -l "$build/sram_model.v" \
+    > "$build/compile.log" 2>&1; then
+  grep -v "UNIT_DELAY undefined\|sorry: constant selects in always_\|cannot be synthesized in an always_ff" "$build/compile.log" | head -n 40 || true
+
+  # show the source line behind each error
+  { grep -o '^[^: ]*:[0-9]*: \(syntax error\|error\)' "$build/compile.log" || true; } | cut -d: -f1,2 | sort -u | head -n 10 |
+    while IFS=: read -r file line; do
+      if [ -f "$file" ]; then
+        echo "  $file:$line: $(sed -n "${line}p" "$file" | sed 's/^ *//')"
+      fi
+    done
+  fail "Icarus could not compile the design, see $build/compile.log"
+fi
+
+# Icarus notes that some always_* processes wake on a whole vector and that
+# $error in always_ff cannot be synthesized; neither changes a result.
+notes=$(grep -c "sorry: constant selects in always_\|cannot be synthesized in an always_ff" "$build/compile.log" || true)
+echo "xcheck: $notes Icarus notes on process sensitivity and assertions in always_ff, see $build/compile.log"
+grep -v "UNIT_DELAY undefined\|sorry: constant selects in always_\|cannot be synthesized in an always_ff" "$build/compile.log" | head -n 20 || true
+
+# simulate
+echo "xcheck: simulating one sweep, each reset alone and $cycles more cycles of traffic"
+status=0
+timeout 3600 vvp -n "$build/xcheck.vvp" +cycles="$cycles" > "$build/sim.log" 2>&1 || status=$?
+grep -v "^VCD info" "$build/sim.log" || true
+[ "$status" = 0 ] || fail "vvp ended with status $status"
+if grep -q "^ERROR\|Assertion.*failed" "$build/sim.log"; then
+  fail "the design reported an error during the run"
+fi
+grep -q '^XCHECK PASS$' "$build/sim.log" && ! grep -q '^XCHECK FAIL' "$build/sim.log" || fail "unknown control output or incomplete run, see $build/sim.log"
+echo "xcheck: pass"
