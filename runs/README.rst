@@ -26,3 +26,21 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - not run
      - not run
      - 437,000 to 513,000 um2 of cells
+   * - Placement trial (`placement_trial.rst`)
+     - 5b9502b
+     - placed
+     - -0.84 (east lanes, ideal clock); +1.32 on ``clk``
+     - -27.84
+     - not measured
+     - not routed
+     - not routed
+     - 2,878,261 um2 with macros, 49%
+   * - Trial clock tree (`placement_trial.rst`)
+     - 5b9502b
+     - trial tree
+     - -2.52 (east lanes)
+     - -89.82
+     - -0.34 (ss, not repaired)
+     - not routed
+     - not routed
+     - as placed

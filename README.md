@@ -11,8 +11,9 @@ travel on a byte-wide register ring.
 
 ![Placed layout](runs/place.png)
 
-The picture is the placed trial layout (see Results): snapshot macros along the north edge,
-spectrum macros along the south edge, the channel stream in the band between them.
+The picture shows cell and macro outlines of the placed trial layout (commit 5b9502b, drawn by
+`scripts/layout_picture.py`): snapshot macros along the north edge, spectrum macros along the
+south edge, the logic in the band between them, and the columns of well taps.
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the plan's review findings in
@@ -39,10 +40,10 @@ typical-only timing view are estimates.
 | Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `scripts/latency_report.sh`, 85f41c9 |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants`, 60c5a0f |
 | Cells | about 40,000 | 64,450 at TAPS = 4 (24,450 over) | `signoff run --only size` on the first synthesis, [runs/synthesis_size.rst](runs/synthesis_size.rst) |
-| Outline | 1.6:1 at 46% utilization | PENDING | |
-| Placed setup slack, ss, func | within about 0.6 ns of 12.5 ns | PENDING | |
-| Core clock tree | skew 0.7 ns, insertion 3.5 ns | PENDING (trial tree) | |
-| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | PENDING (trial tree) | |
+| Outline | 1.6:1 at 46% utilization | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um | `make floorplan`, 5b9502b, [runs/placement_trial.rst](runs/placement_trial.rst) |
+| Placed setup slack, ss, func | no worse than -0.6 ns | +1.32 ns on every register path; -0.84 ns on the east lanes, whose matched delay is not built yet | `make place`, 5b9502b |
+| Core clock tree | skew 0.7 ns, insertion 3.5 ns | trial tree: 0.95 ns, 4.93 to 5.88 ns (macros 5.44 to 7.14 ns) | `make cts-trial`, 5b9502b |
+| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | trial tree: 0.06 ns, 1.79 to 1.84 ns | same run |
 | West lane band | 1.0 ns at each corner | not measured yet | |
 | East window | within 0.8 ns of `east_clk` at both corners | not measured yet | |
 | IR drop | 3% per rail | not measured yet | |
@@ -54,7 +55,16 @@ typical-only timing view are estimates.
   ([runs/synthesis_size.rst](runs/synthesis_size.rst)).
 - Scan chains are not stitched; `scan_out` is tied low in the RTL and listed under `[[inserted]]`.
 - The core clock trunk of the plan, the matched `east_clk` delay and the single east leaf are not
-  built yet; the trial tree is the tool's own.
+  built yet. The trial tree is the tool's own, and it misses the core insertion target by 2.4 ns,
+  as finding R9 of the review predicted for a tree without the trunk. After it the east lanes miss
+  their window by 2.52 ns and the snapshot macros' read address misses hold by 0.34 ns
+  (unrepaired).
+- Global placement leaves the east 300 um of the band empty, so the east flops are not yet against
+  the east edge, and two spectrum macros' `csb0` pins stay over the 1.0 ns slew limit.
+- A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
+  `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
+  specification allows it, but ranging downstream needs a constant delay; a restart when the read
+  side's fill drifts from its start level would close it.
 - Routing, GDS, the full `signoff run` in both modes, coverage, gate simulation, the scan shift
   simulation, the clock and lane reports, and `make signoff` are not done.
 - Six mutants survive, listed here as misses of the bench: of the 30 over all modules, a reset
@@ -82,6 +92,7 @@ placement, `signoff run --early` on the placed database, and the floorplan check
 | `make check-floorplan` | `scripts/check_floorplan.tcl` on the placed database |
 | `make model` | the model's self-checks and the bench's expected data in `tests/cases/` |
 | `make latency`, `make xcheck` | the latency report and the four-state check |
+| `make picture` | `runs/place.png` from the placed database |
 | `make ci` | the CI sequence above |
 
 Each stage reruns only when one of its inputs changed by content. `build/` holds every product
