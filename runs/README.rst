@@ -44,3 +44,7 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - not routed
      - not routed
      - as placed
+
+CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
+design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
+(constrained, sdc, exceptions and placement pass) and the floorplan check.

@@ -34,11 +34,11 @@ typical-only timing view are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, 60c5a0f, `signoff run --only lock,design,bench` |
+| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload` in `make ci`, clean clone of 5b9502b |
 | Sweep time | at most 12,288 cycles | 10,049 | same run |
 | Channel search | at most 640 cycles | 497 | same run |
-| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `scripts/latency_report.sh`, 85f41c9 |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants`, 60c5a0f |
+| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `scripts/latency_report.sh`, RTL of 60c5a0f |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `signoff run --only mutants` in `make ci`, 5b9502b |
 | Cells | about 40,000 | 64,450 at TAPS = 4 (24,450 over) | `signoff run --only size` on the first synthesis, [runs/synthesis_size.rst](runs/synthesis_size.rst) |
 | Outline | 1.6:1 at 46% utilization | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um | `make floorplan`, 5b9502b, [runs/placement_trial.rst](runs/placement_trial.rst) |
 | Placed setup slack, ss, func | no worse than -0.6 ns | +1.32 ns on every register path; -0.84 ns on the east lanes, whose matched delay is not built yet | `make place`, 5b9502b |
