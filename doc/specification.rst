@@ -560,27 +560,23 @@ on the north and south, in whole rows chosen so that both macro rows can be set 
 (see Macro rows), and 1.6 x 60 = 96 um on the west and east, so that the die keeps the core's
 aspect.
 
-.. list-table:: Floorplan of the TAPS = 6 trial
+.. list-table:: Floorplan at TAPS = 4 (``make floorplan``, commit 5b9502b)
    :header-rows: 1
 
    * - Figure
      - Value
    * - Synthesized cell area
-     - 513,629 um2
+     - 442,294 um2
    * - Core
-     - 3,115.12 x 1,952.96 um, at (96.14, 65.28)
+     - 3,075.10 x 1,923.04 um, at (96.14, 65.28), 1.599:1
    * - Die
-     - 3,307.40 x 2,083.52 um
+     - 3,267.38 x 2,053.60 um
    * - Utilization at the floorplan
-     - 45.9%
+     - 46.0%
    * - Gap between macros, and at the row ends
-     - 76.36 um
+     - 68.08 um
    * - Band between the macro rows
-     - 1,115.26 um
-
-These figures come from the last floorplan run, which took the TAPS = 6 netlist. At TAPS = 4 the
-442,000 um2 of cells in the synthesis record give, by the same formula, a core of about
-3,075 x 1,922 um with gaps of about 68 um. The figures of the TAPS = 4 run replace both.
+     - 483.80 to 1,571.46 um, 1,087.66 um high
 
 Macro rows
 ~~~~~~~~~~
@@ -591,9 +587,9 @@ spaces its macros evenly, with five equal gaps including the row ends, and the f
 a gap comes out under 60 um. Each row is moved by less than a row height so that the top edges of
 its macros lie 0.8 um above a multiple of 6.9 um, the offset that routed. The orientations turn
 port 1 (read data, ``clk1``) of every macro toward the band, and port 0 (write inputs, ``dout0``
-unused) toward the outer channel, which it reaches through the gaps. Placement blockages cover
-the gaps and the row ends over the full macro height, so standard cells sit only in the band,
-and tap cells keep a 2 um halo from the macros.
+unused) toward the outer channel, which it reaches through the gaps. The rows beside the macros
+are removed and placement blockages cover the gaps and the row ends over the full macro height,
+so standard cells and taps sit only in the band, with a 2 um halo from the macros.
 
 The macro has a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate it by 10%, and
 every timing figure on a macro path is an estimate. In that view read data leave ``dout1`` 0.38

@@ -41,34 +41,9 @@ done
 mkdir -p "$build"
 rm -rf "$build/obj" "$build"/*.log
 
-# list the RTL from design.json, with scratch copies swapped in
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-for swap in "${swaps[@]+"${swaps[@]}"}"; do
-  original=${swap%%=*}
-  copy=${swap#*=}
-  case "$copy" in
-    build/*) ;;
-    *) fail "a swapped-in copy must lie under build/: $copy" ;;
-  esac
-  [ -f "$copy" ] || fail "missing swapped-in copy $copy"
-  found=0
-  for index in "${!files[@]}"; do
-    if [ "${files[$index]}" = "$original" ]; then
-      files[$index]=$copy
-      found=1
-    fi
-  done
-  [ "$found" = 1 ] || fail "$original is not in design.json"
-  echo "latency: using $copy in place of $original"
-done
-missing=0
-for file in "${files[@]}"; do
-  if [ ! -f "$file" ]; then
-    echo "latency: missing RTL file $file"
-    missing=1
-  fi
-done
-[ "$missing" = 0 ] || fail "RTL incomplete"
+# list the RTL, with scratch copies swapped in
+tag=latency
+source scripts/rtl_files.sh
 
 # build
 echo "latency: building ${#files[@]} RTL files with $(verilator --version)"
