@@ -1,0 +1,41 @@
+Own checks seen failing
+=======================
+
+Each of the project's own checks was run once on a bad input, in a scratch copy under ``build/``,
+and failed as it should. None of the bad inputs is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Flow gate: constraint that matches nothing
+     - ``u_fifo/u_wr_gray/*`` renamed ``u_wr_grey/*`` in the SDC
+     - floorplan stage stopped on STA-0349 and STA-0473
+   * - Flow gate: unconstrained endpoint
+     - output delays of ``irq`` removed
+     - ``check_setup`` reported ``irq`` unconstrained, stage stopped
+   * - Flow gate: illegal macro
+     - ``u_snap_1`` moved down 1 um, and separately 100 um west
+     - "top edge off the 6.9 um grid", and "u_snap_0 overlaps u_snap_1"
+   * - Flow gate: unconnected supply
+     - VPWR of ``u_east_clk_buf`` disconnected, and separately every met4 to met5 via on VDD deleted
+     - placement stopped on the loose pin, and on PSM-0069
+   * - ``scripts/check_floorplan.tcl``
+     - ``u_snap_2`` turned to R0 in a copy of ``place.odb``
+     - orientation and grid failures, exit 1
+   * - ``scripts/latency_report.sh``
+     - ``--bound 39``; an ``east_tx`` copy with nine extra stages; one that adds two stages after
+       every second core reset
+     - "latency 40 cycles exceeds 39", total 49, "latency moves by 2 cycles across resets"
+   * - ``scripts/xcheck.sh``
+     - a ``ring_node`` copy with the reset taken off ``line_valid``
+     - ``ring_out_valid`` unknown for 7 ring cycles, exit 1
+   * - ``model/check_model.py``
+     - 15 single edits of a copy of the model (R1 coefficient order, no stage-0 quarter scaling,
+       wrapping sums, half-up search rounding, and others)
+     - each failed its check, exit 1
+
+The supply gate also caught a real fault on its first runs: ``repair_design`` had used
+``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
