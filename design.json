@@ -38,7 +38,8 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=tones", "+test=phases", "+test=clockfault",
                  "+test=saturation", "+test=sweeps", "+test=reload", "+test=ring",
-                 "+test=resets", "+test=core_reset"]
+                 "+test=resets", "+test=core_reset",
+                 "+test=test_mode"]
   },
   "spec": "doc/specification.rst",
   "model": "model/helena_model.py",

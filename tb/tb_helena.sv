@@ -130,8 +130,12 @@ module tb_helena;
     end
   end
 
-  always @(posedge clk)
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
     clk_count++;
+    clk_rise_time = $realtime;
+  end
 
   // forwarded front-end clock: same rate as clk, phase set by the test
   real fe_phase = 0.3;
@@ -163,13 +167,15 @@ module tb_helena;
 
   // ring clock, asynchronous to both
   // Make the period 0.1% long, so that its phase against clk moves through every value during a run.
+  localparam real RING_PERIOD = 50.05;
+
   initial begin : ring_clock
     #7.3;
     forever begin
       ring_clk = 1'b1;
-      #25.025;
+      #(RING_PERIOD / 2.0);
       ring_clk = 1'b0;
-      #25.025;
+      #(RING_PERIOD / 2.0);
     end
   end
 
@@ -244,6 +250,7 @@ module tb_helena;
       "ring":       test_ring();
       "resets":     test_resets();
       "core_reset": test_core_reset();
+      "test_mode":  test_test_mode();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (4) @(posedge ring_clk);

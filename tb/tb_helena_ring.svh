@@ -35,6 +35,7 @@
 
   int          rc = 0;
   int          rc_clk [256];
+  realtime     rc_time = 0.0;
   int          rc_release = -1000;
 
   // driver state and the run of valid bytes being built
@@ -217,6 +218,7 @@
   always @(posedge ring_clk) begin
     rc = rc + 1;
     rc_clk[rc % 256] = clk_count;
+    rc_time = $realtime;
     ring_sample();
     ring_drive();
   end
@@ -363,6 +365,33 @@
     if (command != CMD_READ && rdata != wdata)
       fail($sformatf("%s: data bytes changed from %h to %h", name, wdata, rdata));
   endtask
+
+  // time of a later ring edge, counted as rc counts it
+  function automatic realtime ring_edge_time(input int n);
+    return rc_time + $itor(n - rc) * RING_PERIOD;
+  endfunction
+
+  // Count clk rising edges in (t1, t2] and find the last one before t, in whole picoseconds, for a clk
+  // that runs without a hold from its last rising edge on.
+  function automatic longint clk_edges_to(input realtime t);
+    longint period_ps;
+    longint since_ps;
+    period_ps = longint'(clk_period * 1000.0);
+    since_ps = longint'(t * 1000.0) - longint'(clk_rise_time * 1000.0);
+    return since_ps / period_ps;
+  endfunction
+
+  function automatic int clk_edges_between(input realtime t1, input realtime t2);
+    return int'(clk_edges_to(t2) - clk_edges_to(t1));
+  endfunction
+
+  function automatic realtime clk_rise_before(input realtime t);
+    longint period_ps;
+    longint since_ps;
+    period_ps = longint'(clk_period * 1000.0);
+    since_ps = longint'(t * 1000.0) - longint'(clk_rise_time * 1000.0) - 1;
+    return clk_rise_time + $itor((since_ps / period_ps) * period_ps) / 1000.0;
+  endfunction
 
   // wait until the ring is quiet
   task automatic ring_drain();

@@ -3,6 +3,11 @@
   // sweeps of the saturation run
   localparam int SATURATION_K = 12;
 
+  // The node samples byte 7 at edge E = first + 8 and has recorded the answer by E + 8. A core reset
+  // after edge first + 14 = E + 6 reaches the ring end through two flops only after E + 8, so the
+  // packet must keep its OK.
+  localparam int LATE_RESET_PHASE = 14;
+
   // pipelined reads
   logic [15:0] burst_address [256];
   logic [31:0] burst_data [256];
@@ -677,6 +682,64 @@
                  $sformatf("STATUS with SWEEP_INTERVAL %0d and INTERVAL_EN clear", interval));
     end
     reg_expect(A_SWEEP_COUNT, 32'd0, 32'hFF, "SWEEP_COUNT with INTERVAL_EN clear");
+
+    note("INTERVAL_EN set for SWEEP_INTERVAL + 1 cycles, then for SWEEP_INTERVAL + 2");
+    interval_window(0);
+    interval_window(1);
+  endtask
+
+  // Set INTERVAL_EN and clear it with the next packet, so that it is set for exactly the clk cycles
+  // between the two request edges, and make SWEEP_INTERVAL 1 + spare less than that count.
+  // The start comes SWEEP_INTERVAL + 1 cycles after the first cycle with INTERVAL_EN set and needs
+  // INTERVAL_EN in its own cycle, so it falls just after the clear with spare 0 and just before it
+  // with spare 1. Both writes take the same path into the core, so their landing cycles differ by
+  // the count.
+  task automatic interval_window(input int spare);
+    int first;
+    int cycles;
+    int seen_cycles;
+    int interval;
+    int interval_id;
+    int set_id;
+    int clear_id;
+    logic [3:0] status;
+    logic [31:0] data;
+    bit lost;
+    bit expect_start;
+
+    ring_drain();
+    first = rc + 24;
+    cycles = clk_edges_between(ring_edge_time(first + 10), ring_edge_time(first + 19));
+    interval = cycles - 1 - spare;
+    expect_start = spare > 0;
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_SWEEP_INTERVAL, 32'(interval)), 8, 1, 0, interval_id);
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_CONTROL, control_reg | INTERVAL_EN), 8, 1, first,
+              set_id);
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_WRITE, A_CONTROL, control_reg & ~INTERVAL_EN), 8, 1, first + 9,
+              clear_id);
+    ring_result(interval_id, status, data, lost);
+    if (lost || status != ST_OK)
+      fail($sformatf("SWEEP_INTERVAL write: status %0d", status));
+    ring_result(set_id, status, data, lost);
+    if (lost || status != ST_OK)
+      fail($sformatf("INTERVAL_EN set: status %0d", status));
+    ring_result(clear_id, status, data, lost);
+    if (lost || status != ST_OK)
+      fail($sformatf("INTERVAL_EN clear: status %0d", status));
+
+    // check the plan against the edges seen
+    seen_cycles = rc_clk[(first + 19) % 256] - rc_clk[(first + 10) % 256];
+    if (start_rc[set_id] != first || start_rc[clear_id] != first + 9 || seen_cycles != cycles)
+      fail($sformatf("INTERVAL_EN packets at edges %0d and %0d, %0d cycles apart; planned %0d, %0d and %0d",
+                     start_rc[set_id], start_rc[clear_id], seen_cycles, first, first + 9, cycles));
+
+    repeat (2 * cycles) @(posedge clk);
+    reg_read(A_STATUS, data);
+    note($sformatf("INTERVAL_EN set for %0d cycles, SWEEP_INTERVAL %0d: STATUS %h", cycles, interval, data));
+    if (expect_start && (data & (SWEEP_BUSY | STICKY_BITS)) != SWEEP_BUSY)
+      fail($sformatf("no interval start with INTERVAL_EN set for SWEEP_INTERVAL + 2 cycles (STATUS %h)", data));
+    if (!expect_start && (data & (SWEEP_BUSY | STICKY_BITS)) != 32'h0)
+      fail($sformatf("interval start with INTERVAL_EN set for only SWEEP_INTERVAL + 1 cycles (STATUS %h)", data));
   endtask
 
   //--------------------------------------------------------------------------------------------
@@ -1122,6 +1185,8 @@
         fail($sformatf("packet dropped across a core reset (phase %0d)", k));
       if (status != ST_OK && status != ST_RESET)
         fail($sformatf("packet during a core reset (phase %0d): status %0d", k, status));
+      if (k >= LATE_RESET_PHASE && status != ST_OK)
+        fail($sformatf("packet answered before a core reset at phase %0d left with status %0d", k, status));
       if (!is_write && status == ST_OK && data != (32'h48430100 | 32'(taps)))
         fail($sformatf("read of ID during a core reset (phase %0d) returned %h with status OK", k, data));
       if (now_value != 32'h30 && !(is_write && status == ST_OK && now_value == value))
@@ -1151,6 +1216,8 @@
         fail($sformatf("read during a core reset (late phase %0d): status %0d", k, status));
       else if (status == ST_OK && data != (32'h48430100 | 32'(taps)))
         fail($sformatf("read of ID during a core reset (late phase %0d) returned %h with status OK", k, data));
+      else if (k >= LATE_RESET_PHASE && status != ST_OK)
+        fail($sformatf("read answered before a core reset at late phase %0d left with status %0d", k, status));
       outcome = {outcome, $sformatf("%0d ", status)};
       ring_wait_until(rc + 9);
     end
@@ -1173,7 +1240,11 @@
 
     // Start each pulse just after a clock edge and end it 2 ns later, before the next edge of the clock
     // that it resets, so that only the asynchronous assertion acts.
+    // Make the request count since the last core reset odd, so that the pulse finds the request toggle
+    // high and the core end must wait for it to fall. The last request is a write, which must not be
+    // taken again.
     note("core reset pulse of 2 ns between clock edges, stream running");
+    reg_expect(A_THRESHOLD, 32'h30, 32'hFFFFFFFF, "THRESHOLD before the short core reset");
     set_threshold(8'h5C);
     @(posedge clk);
     #(fe_phase * clk_period + 1.0);
@@ -1319,5 +1390,185 @@
       spectrum_expect(c, (c * 53 + 90) % 128);
     end
     latency_report("core reset");
+    note($sformatf("%0d east blocks checked bit for bit", blocks_checked));
+  endtask
+
+  //--------------------------------------------------------------------------------------------
+  // test_mode alone bypasses the reset synchronizers; scan_en stays low, so every clock gate works
+  // as in functional mode
+
+  // Release rst_n so that the j-th clk edge after the release is the last one before ring edge
+  // E - 1, where E samples byte 7 of a read of ID, and tell whether the read was executed. The ring
+  // end decides at E + 1 on the core end's ready flag through two flops, so it sees the flag as it
+  // was at E - 1.
+  task automatic release_trial(input int j, output bit executed);
+    int id;
+    int first;
+    realtime decide_time;
+    realtime release_time;
+    logic [3:0] status;
+    logic [31:0] data;
+    bit lost;
+
+    ring_drain();
+    first = rc + 16;
+    decide_time = ring_edge_time(first + 7);
+    release_time = clk_rise_before(decide_time) - $itor(j) * clk_period + clk_period / 2.0;
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_READ, A_ID, 32'h0BADBEEF), 8, 1, first, id);
+    rst_n = 1'b0;
+    #(release_time - $realtime);
+    rst_n = 1'b1;
+    ring_result(id, status, data, lost);
+    if (start_rc[id] != first)
+      fail($sformatf("read of ID began at ring edge %0d, planned %0d", start_rc[id], first));
+    if (lost)
+      fail($sformatf("read of ID dropped after a core reset released %0d cycles ahead", j));
+    if (status != ST_OK && status != ST_RESET)
+      fail($sformatf("read of ID after a core reset released %0d cycles ahead: status %0d", j, status));
+    if (status == ST_OK && data != (32'h48430100 | 32'(taps)))
+      fail($sformatf("read of ID after a core reset released %0d cycles ahead returned %h", j, data));
+    executed = !lost && status == ST_OK;
+  endtask
+
+  // fewest clk edges between the release and ring edge E - 1 that let the read run
+  task automatic release_boundary(input bit mode, output int boundary);
+    bit executed;
+    string outcome;
+    test_mode = mode;
+    boundary = -1;
+    outcome = "";
+    for (int j = 4; j <= 36; j++) begin
+      release_trial(j, executed);
+      outcome = {outcome, executed ? "x" : "-"};
+      if (executed && boundary < 0)
+        boundary = j;
+      if (!executed && boundary >= 0)
+        fail($sformatf("test_mode %0d: read refused with %0d cycles after the release, done with %0d", mode,
+                       j, boundary));
+      if (boundary >= 0 && j >= boundary + 2)
+        break;
+    end
+    test_mode = 1'b0;
+    note($sformatf("test_mode %0d, release 4 cycles ahead and on, read done (x) or RESET (-): %s", mode,
+                   outcome));
+    if (boundary < 0)
+      fail($sformatf("test_mode %0d: no read done with up to 36 cycles after the release", mode));
+  endtask
+
+  task automatic test_test_mode();
+    int boundary_func;
+    int boundary_test;
+    int id;
+    int follow_id;
+    int first;
+    int stray;
+    int mark;
+    realtime pulse_time;
+    logic [31:0] spectrum_word;
+    logic [31:0] data;
+    logic [3:0] status;
+    bit lost;
+
+    bring_up(0.5e6);
+    case_load(0, "stream");
+
+    // The core end holds the ring end through the reset synchronizer's two flops and then for at
+    // least 8 cycles. With the synchronizer bypassed, the same read runs two cycles sooner.
+    note("core reset released ahead of a read of ID, without and with test_mode");
+    release_boundary(1'b0, boundary_func);
+    release_boundary(1'b1, boundary_test);
+    note($sformatf("fewest cycles from the release: %0d without test_mode, %0d with it", boundary_func,
+                   boundary_test));
+    if (boundary_func < 10)
+      fail($sformatf("read done %0d cycles after the release, within the synchronizer and 8 held cycles",
+                     boundary_func));
+    if (boundary_func > 32)
+      fail($sformatf("read refused %0d cycles after the release, over 8 ring cycles", boundary_func - 1));
+    if (boundary_test < 8)
+      fail($sformatf("read done %0d cycles after a bypassed release, within the 8 held cycles",
+                     boundary_test));
+    if (boundary_func - boundary_test != 2)
+      fail($sformatf("test_mode moves the first cycle that lets the read run by %0d cycles, expected 2",
+                     boundary_func - boundary_test));
+
+    note("stream, then a core reset pulse of 2 ns between clock edges with test_mode high");
+    coef_write_all();
+    set_threshold(8'h5A);
+    stream_start(0, 0);
+    wait_blocks(8);
+    test_mode = 1'b1;
+    @(posedge clk);
+    #(fe_phase * clk_period + 1.0);
+    stream_break = 1'b1;
+    rst_n = 1'b0;
+    #2.0;
+    rst_n = 1'b1;
+    control_reg = 32'h0;
+    threshold_reg = 32'h30;
+
+    // STREAM_EN is clear after the reset, so the east port stays quiet
+    stray = 0;
+    repeat (200) begin
+      @(negedge clk);
+      if (east_valid)
+        stray++;
+    end
+    if (stray != 0)
+      fail($sformatf("east_valid high in %0d cycles after a short core reset cleared STREAM_EN", stray));
+    stream_break = 1'b0;
+    reg_expect(A_THRESHOLD, 32'h30, 32'hFFFFFFFF, "THRESHOLD after a short core reset in test_mode");
+    reg_expect(A_STATUS, 32'h0, 32'hFFFFFFFF, "STATUS after a short core reset in test_mode");
+    stream_start(0, 0);
+    wait_blocks(16);
+    expect_sticky_clear("after a short core reset in test_mode");
+
+    note("ring reset released with test_mode high, read in the first cycle after it");
+    set_threshold(8'h5A);
+    ring_drain();
+    @(posedge ring_clk);
+    #12.0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge ring_clk);
+    #12.0;
+    ring_rst_n = 1'b1;
+    ring_push(make_packet(8'd0, ST_PENDING, CMD_READ, A_THRESHOLD, 32'h0), 8, 1, rc + 1, follow_id);
+    ring_result(follow_id, status, data, lost);
+    if (lost || status != ST_OK || data != 32'h5A)
+      fail($sformatf("read in the first cycle after a bypassed ring reset: status %0d data %h%s", status, data,
+                     lost ? ", dropped" : ""));
+
+    // Each pulse is longer than a clk period, so the core end sees it, and is placed at a later
+    // core cycle of the read each time, so that some pulses come while the register file holds it.
+    note("ring reset pulse of 15 ns during a spectrum read, test_mode high");
+    reg_read(A_SPECTRUM + 16'd300, spectrum_word);
+    for (int m = 0; m < 8; m++) begin
+      ring_drain();
+      ring_push_start(make_packet(8'd0, ST_PENDING, CMD_READ, A_SPECTRUM + 16'd300, 32'h0), rc + 2, id, first);
+      pulse_time = ring_edge_time(first + 10) + 12.0 + 12.5 * $itor(m);
+      #(pulse_time - $realtime);
+      ring_rst_n = 1'b0;
+      #15.0;
+      ring_rst_n = 1'b1;
+      ring_push(make_packet(8'd0, ST_PENDING, CMD_READ, A_THRESHOLD, 32'h0), 8, 1, rc + 1, follow_id);
+      ring_result(id, status, data, lost);
+      if (!lost)
+        fail($sformatf("spectrum read in flight kept across a ring reset pulse (step %0d)", m));
+      ring_result(follow_id, status, data, lost);
+      if (lost || status != ST_OK || data != 32'h5A)
+        fail($sformatf("read after a ring reset pulse during a spectrum read (step %0d): status %0d data %h%s", m,
+                       status, data, lost ? ", dropped" : ""));
+      reg_read(A_SPECTRUM + 16'd300, data);
+      if (data != spectrum_word)
+        fail($sformatf("spectrum read after a ring reset pulse (step %0d): %h, before %h", m, data,
+                       spectrum_word));
+    end
+    test_mode = 1'b0;
+
+    mark = first_valid_count;
+    wait_blocks(8);
+    if (first_valid_count != mark)
+      fail("stream realigned during the ring resets");
+    reg_expect(A_STATUS, ALIGNED, 32'hFFFFFFFF, "STATUS at the end");
+    reg_expect(A_CONTROL, STREAM_EN, 32'hFFFFFFFF, "CONTROL at the end");
     note($sformatf("%0d east blocks checked bit for bit", blocks_checked));
   endtask
