@@ -27,8 +27,8 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SIGNOFF_CONFIG := signoff/helena_chn.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan scan place cts-trial early check-floorplan ci clean
-all: cts-trial
+.PHONY: all synth floorplan scan place cts timing grt route finish gds cts-trial early check-floorplan ci clean
+all: gds
 
 # Content checksums: a stage reruns only when one of its inputs changed by
 # content, because a checksum file is rewritten only when its sum differs.
@@ -91,8 +91,56 @@ $(FLOW_DIR)/scan.odb: $(call sums,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(STAG
 	$(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl
 
 place: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/place.odb: $(call sums,$(FLOW_DIR)/scan.odb flow/place.tcl $(STAGE_SETUP) $(FLOW_SDC))
+$(FLOW_DIR)/place.odb: $(call sums,$(FLOW_DIR)/scan.odb flow/place.tcl flow/stitch.tcl $(STAGE_SETUP) $(FLOW_SDC))
 	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+
+cts: $(FLOW_DIR)/cts.odb
+$(FLOW_DIR)/cts.odb: $(call sums,$(FLOW_DIR)/place.odb flow/cts.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+
+timing: $(FLOW_DIR)/timing.odb
+$(FLOW_DIR)/timing.odb: $(call sums,$(FLOW_DIR)/cts.odb flow/timing.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl
+
+grt: $(FLOW_DIR)/grt.odb
+$(FLOW_DIR)/grt.odb: $(call sums,$(FLOW_DIR)/timing.odb flow/grt.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	@mkdir -p $(FLOW_DIR)/reports
+	$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl
+
+route: $(FLOW_DIR)/route.odb
+$(FLOW_DIR)/route.odb: $(call sums,$(FLOW_DIR)/grt.odb flow/route.tcl $(STAGE_SETUP))
+	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+
+finish: $(FLOW_DIR)/final.odb
+$(FLOW_DIR)/final.odb: $(call sums,$(FLOW_DIR)/route.odb flow/finish.tcl $(STAGE_SETUP))
+	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
+
+# GDS, streamed by KLayout from the final DEF with the kit's cell and SRAM
+# layouts. The layer file's LEF paths count from the DEF's folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_GDS := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
+gds: $(FLOW_DIR)/final.gds
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
+	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/sky130hd.lyt --output $(FLOW_DIR)/klayout.lyt \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
+	  --reference-dir $(FLOW_DIR)
+	klayout -zz -rd design_name=helena_chn -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+
+# Hand-off views: abstract, a timing model for each corner, netlist,
+# parasitics and the constraints of both modes
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+handoff: $(FLOW_DIR)/final.gds
+	@mkdir -p build/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(OPENROAD) -log $(LOG_DIR)/handoff_$$corner.log flow/handoff.tcl; \
+	done
+	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef build/handoff/
+	cp constraints/helena_chn.func.sdc constraints/helena_chn.shift.sdc build/handoff/
+.PHONY: handoff
 
 cts-trial: $(FLOW_DIR)/cts_trial.odb
 $(FLOW_DIR)/cts_trial.odb: $(call sums,$(FLOW_DIR)/place.odb flow/cts_trial.tcl $(STAGE_SETUP) $(FLOW_SDC))
@@ -108,7 +156,7 @@ check-floorplan: $(FLOW_DIR)/place.odb
 # Continuous integration
 ci:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out $(FLOW_DIR)/signoff-only || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out $(FLOW_DIR)/signoff-only || status=1; \
 	$(MAKE) --no-print-directory place || status=1; \
 	$(MAKE) --no-print-directory early || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \

@@ -8,6 +8,8 @@ source constraints/helena_chn.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# Scan controls settle within half the core period
+# Scan controls are static in each mode. The bound only keeps their buffer
+# trees, which reach every flop, within one core period.
 set_input_delay {*}$core_side -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_side -max 6.25 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_side -max 0.0 [get_ports {scan_en test_mode}]
+

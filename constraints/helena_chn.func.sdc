@@ -70,6 +70,23 @@ set core_side [at_mean_arrival clk]
 set_output_delay {*}$core_side -min 0.0 [get_ports irq]
 set_output_delay {*}$core_side -max 5.0 [get_ports irq]
 
+# Scan ports, each against its chain's clock. They are idle in this mode,
+# and the budget of half the core period only bounds their wires.
+set_input_delay {*}[at_mean_arrival fe_clk] -min 0.0 [get_ports {scan_in[0]}]
+set_input_delay {*}[at_mean_arrival fe_clk] -max 6.25 [get_ports {scan_in[0]}]
+set_output_delay {*}[at_mean_arrival fe_clk] -min 0.0 [get_ports {scan_out[0]}]
+set_output_delay {*}[at_mean_arrival fe_clk] -max 6.25 [get_ports {scan_out[0]}]
+set_input_delay {*}$ring_side -min 0.0 [get_ports {scan_in[1]}]
+set_input_delay {*}$ring_side -max 6.25 [get_ports {scan_in[1]}]
+set_output_delay {*}$ring_side -min 0.0 [get_ports {scan_out[1]}]
+set_output_delay {*}$ring_side -max 6.25 [get_ports {scan_out[1]}]
+set core_scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_side -min 0.0 $core_scan_inputs
+set_input_delay {*}$core_side -max 6.25 $core_scan_inputs
+set_output_delay {*}$core_side -min 0.0 $core_scan_outputs
+set_output_delay {*}$core_side -max 6.25 $core_scan_outputs
+
 # Asynchronous resets
 #
 # The raw resets reach only the reset synchronizers, which assert at once

@@ -13,9 +13,61 @@ check_macros
 check_supplies
 check_constrained
 
-# Place globally
+# Place globally, then stitch the scan chains by location
 global_placement -density $place_density -pad_left 1 -pad_right 1
 check_macros
+source flow/stitch.tcl
+check_constrained
+
+# Move the west capture flops and the east output flops next to their
+# pins, so that every lane has the same short wire. Legalization then puts
+# them on the nearest free sites.
+proc port_of {inst} {
+  foreach pin {D Q X} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach bterm [$net getBTerms] {
+      return $bterm
+    }
+    foreach other [$net getITerms] {
+      set buffer [$other getInst]
+      if {$buffer eq $inst || ![string match sky130_fd_sc_hd__*buf_* [[$buffer getMaster] getName]]} continue
+      foreach next [$buffer getITerms] {
+        if {[$next getNet] ne "NULL" && [$next getNet] ne $net} {
+          foreach bterm [[$next getNet] getBTerms] {
+            return $bterm
+          }
+        }
+      }
+    }
+  }
+  error "[$inst getName] reaches no port"
+}
+
+proc pull_to_pins {cells side} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set inset [expr {round($::port_flop_inset * $dbu)}]
+  set count 0
+  foreach cell [get_cells $cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    set y [[[port_of $inst] getBBox] yCenter]
+    set width [[$inst getMaster] getWidth]
+    if {$side eq "west"} {
+      set x [expr {[$core xMin] + $inset}]
+    } else {
+      set x [expr {[$core xMax] - $inset - $width}]
+    }
+    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr count
+  }
+  puts "Moved $count cells to the $side pins"
+}
+pull_to_pins {u_fe_capture/word*} west
+pull_to_pins {u_east/east_* u_east/u_east_clk_buf} east
 
 # Repair slew, capacitance and fanout with resizing and buffers, with a
 # margin because legalization lengthens some wires afterwards
@@ -42,6 +94,7 @@ if {[catch {
 }
 
 write_db build/flow/place.odb
+write_verilog build/flow/place.v
 
 # Report functional timing at the slow corner
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -9,7 +9,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # Swap every flop for the scan flop of the same function and drive. The kit
 # flops have no scan twin with the same pins, so each one is rebuilt under
-# its own name with its connections.
+# its own name, in its own module, with its connections.
 set swapped 0
 set counts [dict create]
 foreach inst [$block getInsts] {
@@ -26,8 +26,9 @@ foreach inst [$block getInsts] {
       lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
     }
   }
+  set module [$inst getModule]
   odb::dbInst_destroy $inst
-  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  set scan_flop [odb::dbInst_create $block $scan_master $name 0 $module]
   foreach {pin net} $connections {
     [$scan_flop findITerm $pin] connect $net
   }

@@ -265,39 +265,56 @@ result [expr {$scan_flops > 0 && ![llength $plain_flops]}] \
   "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
 result [expr {$loose_enable == 0}] "$loose_enable scan flops whose SCE is not driven from scan_en"
 if {$scan_chains_stitched} {
+  # Walk each chain from scan_in to scan_out. A link may pass repair
+  # buffers that also feed functional loads, so each step searches the
+  # buffer tree below a net for the next scan input.
+  set buffer_pattern {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)[a-z0-9]*_[0-9]+$}
+  proc next_link {net pattern} {
+    set nets [list $net]
+    set scan_output ""
+    for {set index 0} {$index < [llength $nets] && $index < 256} {incr index} {
+      set current [lindex $nets $index]
+      foreach bterm [$current getBTerms] {
+        set scan_output [$bterm getName]
+      }
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          return [list $inst ""]
+        }
+        if {[regexp $pattern [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    return [list "" $scan_output]
+  }
+  set chained 0
   for {set chain 0} {$chain < 8} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
-    set clocks {}
-    set visited {}
-    while {$net ne "NULL" && $length <= $scan_flops} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD" && [$iterm getInst] ni $visited} {
-          set inst [$iterm getInst]
-          lappend visited $inst
-          set clock [[$inst findITerm CLK] getNet]
-          if {$clock ne "NULL" && [[$clock getName] ni $clocks]} {
-            lappend clocks [$clock getName]
-          }
-          set next [[$inst findITerm Q] getNet]
-          incr length
-          break
-        }
-      }
-      if {$next eq "NULL"} {
-        set end $net
-      }
-      set net $next
-    }
+    set last "NULL"
     set reaches 0
-    foreach bterm [$end getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$chain\]"} {
-        set reaches 1
+    while {$length <= $scan_flops} {
+      lassign [next_link $net $buffer_pattern] inst port
+      if {$inst eq ""} {
+        set reaches [expr {$port eq "scan_out\[$chain\]"}]
+        break
       }
+      set last $inst
+      set net [[$inst findITerm Q] getNet]
+      incr length
     }
     result [expr {$length > 0 && $reaches}] "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+    incr chained $length
+    if {$last ne "NULL"} {
+      set module [[$last getModule] getName]
+      result [expr {![string match sync_2ff* $module] && ![string match reset_sync* $module]}] \
+        "chain $chain ends on [$last getName], outside the synchronizers"
+    }
   }
+  result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 } else {
   puts "  note  the flow leaves the chains unstitched (scan_chains_stitched 0), so only the flops are checked"
 }

@@ -24,22 +24,24 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
 reason = "The SRAM view limits these inputs to 0.04 ns of slew, which no kit cell drives at the slow corner; the SDC's 1.0 ns limit holds them instead, and the view's setup and hold tables are flat across slew."
 
+# Scan ports in functional mode, where they are idle: half the core period
+# each side, as the shift budget is half the shift period
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.25]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 6.25]
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops and their chains are added after synthesis; with scan_en low every scan flop takes its functional input, so the layout equals the synthesized netlist in functional mode."
-
-[[allow]]
-what = "constant_output"
-names = ["scan_out*"]
-reason = "The scan outputs stay tied low until the chains are stitched."
-
-[[allow]]
-what = "unread_input"
-names = ["scan_in*"]
-reason = "The scan inputs reach no flop until the chains are stitched."
 
 # Resets
 [[crossing]]
@@ -105,3 +107,9 @@ reason = "Command, address and write data are held by the ring end from the requ
 scheme = "qualified"
 from = ["u_bridge/answer_status*", "u_bridge/ring_rsp_rdata*"]
 reason = "Status and read data are held by the core end from the acknowledge toggle until the next request; the ring end uses them only after the toggle has come through its synchronizer."
+
+# Coverage
+[[coverage.exclude]]
+module = "east_tx"
+text = ["round_i = sum_i[22] ? 16'h8000 : 16'h7fff;", "round_q = sum_q[22] ? 16'h8000 : 16'h7fff;"]
+reason = "The transform output is 22 bits, so the rounding sum is at least -2^21 + 32 and can only pass the positive limit; no input reaches the negative saturation arm."

@@ -1,0 +1,51 @@
+# Helena-CHN global routing
+
+set hold_corners 1
+source flow/load.tcl
+read_db build/flow/timing.odb
+set ::clock_tree_built 1
+read_constraints constraints/helena_chn.flow.sdc
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Reserve part of the lower layers for pin access
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route globally. The gcells along the top edge of the south macro row,
+# where the read-port pins sit, keep an overflow of one to three wires that
+# more iterations do not clear; detailed routing is left to clear them and
+# the congestion report lists them.
+pin_access
+global_route -congestion_report_file build/flow/reports/grt_congestion.rpt \
+  -congestion_iterations 5 -allow_congestion -verbose
+
+# Repair slew on the global routes, above all the write inputs of the
+# macros, whose wires run through the gaps, then route the changed nets
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {500 450}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file build/flow/reports/grt_incremental.rpt \
+  -allow_congestion
+global_connect
+
+# Antennas are repaired after detailed routing. Repaired here, the 2,500
+# diodes sent 13,400 nets back through the global router, which did not
+# finish in 30 minutes against the overflow above.
+
+write_guides build/flow/route.guide
+write_db build/flow/grt.odb
+
+# Report timing on the global routes at both corners
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
