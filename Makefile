@@ -180,6 +180,15 @@ runs/place.png: $(FLOW_DIR)/place.odb scripts/layout_picture.py
 picture: runs/place.png
 .PHONY: picture
 
+# Picture of the routed layout for the README
+runs/route.png: $(FLOW_DIR)/final.odb scripts/layout_picture.py
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py --routing $(FLOW_DIR)/final.def $@ \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	  --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(SRAM_LEF)
+route-picture: runs/route.png
+.PHONY: route-picture
+
 include flow/checks.mk
 
 clean:

@@ -106,6 +106,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_bridge/u_reque
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_cells u_bridge/u_ring_held/*]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_cells u_bridge/u_ring_held/*]
 
+# With test_mode high the ring reset port bypasses u_rst_ring and reaches
+# that synchronizer directly. The port's own 20 ns input budget counts in
+# the bound, so the bound is the budget plus one core period.
+set_max_delay 32.5 -ignore_clock_latency -from [get_ports ring_rst_n] -to [get_cells u_bridge/u_ring_held/*]
+
 # Command, address and data are held from the request toggle until the
 # acknowledge.
 set bridge_request [get_cells {u_bridge/core_req_write* u_bridge/core_req_addr* u_bridge/core_req_wdata*}]

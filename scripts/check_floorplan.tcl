@@ -234,7 +234,7 @@ proc source_net {net} {
         set driver $iterm
       }
     }
-    if {$driver eq "" || ![regexp {__(buf|clkbuf)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![regexp {__(buf|clkbuf|dlygate[0-9a-z]*|dlymetal[0-9a-z]*)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
       return $net
     }
     set net [[[$driver getInst] findITerm A] getNet]

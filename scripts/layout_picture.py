@@ -12,6 +12,7 @@ parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--lef", action="append", default=[])
 parser.add_argument("--width", type=int, default=900)
+parser.add_argument("--routing", action="store_true", help="draw the signal wires too")
 args = parser.parse_args()
 
 # read the DEF with the technology, cell and macro abstracts
@@ -23,7 +24,7 @@ lefdef.macro_resolution_mode = 1
 lefdef.produce_cell_outlines = True
 lefdef.produce_blockages = False
 lefdef.produce_via_geometry = False
-lefdef.produce_routing = False
+lefdef.produce_routing = args.routing
 lefdef.produce_special_routing = False
 layout = db.Layout()
 layout.read(args.def_file, options)
@@ -42,6 +43,11 @@ index = view.show_layout(layout, False)
 view.max_hier()
 view.active_cellview().cell = top
 colours = {"OUTLINE": 0x3060c0}
+
+# with the wires drawn, the cell outlines would cover the band, so only
+# the wires are shown, from met2 up (met1 is mostly the cells' own pins)
+if args.routing:
+    colours.update({"met2": 0xc04040, "met3": 0xc0a020, "met4": 0x8040c0})
 node = view.begin_layers()
 while not node.at_end():
     layer = node.current()
@@ -49,6 +55,8 @@ while not node.at_end():
     name = info.name if info is not None else ""
     purpose = name.split(".")[0] if name else ""
     shown = purpose in colours or name.startswith("OUTLINE")
+    if args.routing and name.startswith("OUTLINE"):
+        shown = False
     layer.visible = shown
     if shown:
         colour = colours.get(purpose, colours["OUTLINE"])
