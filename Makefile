@@ -27,7 +27,7 @@ OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SIGNOFF_CONFIG := signoff/helena_chn.toml
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: all synth floorplan scan place cts timing grt route finish gds cts-trial early check-floorplan ci clean
+.PHONY: all synth floorplan scan place cts timing grt route finish gds early check-floorplan ci clean
 all: gds
 
 # Content checksums: a stage reruns only when one of its inputs changed by
@@ -142,9 +142,6 @@ handoff: $(FLOW_DIR)/final.gds
 	cp constraints/helena_chn.func.sdc constraints/helena_chn.shift.sdc build/handoff/
 .PHONY: handoff
 
-cts-trial: $(FLOW_DIR)/cts_trial.odb
-$(FLOW_DIR)/cts_trial.odb: $(call sums,$(FLOW_DIR)/place.odb flow/cts_trial.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	$(OPENROAD) -log $(LOG_DIR)/cts_trial.log flow/cts_trial.tcl
 
 # Checks on the placed design
 early: $(FLOW_DIR)/place.odb

@@ -10,8 +10,8 @@ specification. These notes give what you need to place it in a chip.
 Views
 -----
 
-Most hand-off views are not provided yet (see Status). The table gives where each view comes
-from. Run every target from the top of the repository.
+Every view is built from the repository by the make target in the table. Run every target from
+the top of the repository. ``make handoff`` collects the views in ``build/handoff/``.
 
 .. list-table::
    :header-rows: 1
@@ -20,41 +20,45 @@ from. Run every target from the top of the repository.
      - File
      - Built by
    * - Routed database
-     -
-     - not provided yet
+     - ``build/flow/final.odb``
+     - ``make finish``
    * - GDS
-     -
-     - not provided yet
+     - ``build/flow/final.gds``
+     - ``make gds``
    * - LEF abstract
-     -
-     - not provided yet
-   * - Liberty timing model of ``helena_chn``
-     -
-     - not provided yet
+     - ``build/handoff/helena_chn.lef``
+     - ``make handoff``
+   * - Liberty timing model of ``helena_chn``, one for each corner
+     - ``build/handoff/helena_chn_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``, ``_ff_n40C_1v95.lib``
+     - ``make handoff``, one OpenROAD session a corner
    * - Netlist after layout, with scan and clock tree
-     -
-     - not provided yet
+     - ``build/flow/final.v``
+     - ``make finish``
    * - SPEF
-     -
-     - not provided yet
+     - ``build/flow/final.spef``
+     - ``make finish``
    * - Synthesized netlist, before scan
      - ``build/flow/synth.v``
      - ``make synth``
-   * - Placed database and trial clock tree
-     - ``build/flow/place.odb``, ``build/flow/cts_trial.odb``
-     - ``make place``, ``make cts-trial`` (the default target)
+   * - Scan chain list
+     - ``build/flow/scan_chains.txt``
+     - ``make place``
    * - SDC, functional mode
      - ``constraints/helena_chn.func.sdc``
      - kept in the repository
    * - SDC, scan shift mode
      - ``constraints/helena_chn.shift.sdc``
      - kept in the repository
-   * - Lane-skew report
-     -
-     - not provided yet
+   * - Lane-skew and clock report
+     - printed, with its files in ``build/checks/clock``
+     - ``make clock-report``
    * - Latency report
-     - ``build/checks/latency/sim.log``
-     - ``scripts/latency_report.sh``, no top-level make target yet
+     - printed, with its files in ``build/checks/latency``
+     - ``make latency``
+
+The timing models leave out the port drivers, so that your own drivers count once. The SPEF of
+``make finish`` comes from OpenROAD's extractor with the platform's rules. Sign-off extracts its
+own, with the kit's rules for each corner, in ``build/signoff/helena_chn/``.
 
 Both SDC files source the sign-off tool's ``sdc.tcl`` for ``at_mean_arrival``, which takes as
 reference the register clock pin whose arrival is nearest the clock's mean arrival. Your timing
@@ -143,7 +147,7 @@ at the pins.
 
 The ring budgets are the bounds that the block is signed off against, not what it achieves, and
 two nodes built to them alone do not close against each other (25 ns out against 20 ns in). Time
-the ring at chip level with the Liberty model, once it exists.
+the ring at chip level with the Liberty model that ``make handoff`` writes.
 
 Power
 -----
@@ -152,16 +156,19 @@ The block has one supply pair, ``VDD`` and ``VSS``, with pins on met5 (the grid 
 the specification). It is held to a static IR drop of 3% of each rail, from its met5 pins, with
 5 mW for each macro. Drops add across levels of a hierarchy, so the chip's limit has to be shared
 between its own grid and this block. If the chip gives the block less than 3%, tighten the
-block's limit to that share. The drop has not been analysed yet.
+block's limit to that share. Sign-off's static analysis of the first pass, fed at every met5 pin
+as an ideal source, gives 0.04% on ``VDD`` and 0.05% on ``VSS`` at the workload's power; the drop
+of the chip's own grid up to those pins comes on top.
 
 Scan
 ----
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``, all on the south edge. Chain 0 is on
 ``fe_clk``, chain 1 on ``ring_clk`` and chains 2 to 7 on ``clk``. For shift, hold ``scan_en`` and
-``test_mode`` at 1 and clock all three domains. The chains are not stitched yet. In the placed
-database every flop is already a scan flop, but in shift each one takes its own output, and
-``scan_out`` is driven low.
+``test_mode`` at 1 and clock all three domains at 25 MHz. The chains hold 391, 261 and 1,143 or
+1,144 flops (chains 2 to 7). Their order follows placement and is written to
+``build/flow/scan_chains.txt`` with each chain's length and end flops; the pattern for a chain must
+be that long plus the tester's own stages.
 
 Neighbours
 ----------
@@ -189,20 +196,16 @@ to the next.
 Status
 ------
 
-The block is at the placed-trial stage, and nothing in it is signed off. The flow runs synthesis,
-floorplan, scan flop replacement, placement and a trial clock tree, and ``make ci`` runs part of
-sign-off on the placed design. The following are not built or measured yet:
+The block has been taken once to GDS and through the full sign-off, and it is not signed off.
+Functional timing closes at the three corners on sign-off's own parasitics. What stays open is
+listed, with its figure, in the pending list of the sign-off configuration and in the README.
+The items that matter at chip level are:
 
-* routing, the hand-off views above, and a full sign-off run with extracted parasitics, port
-  budgets, skew, IR drop, DRC and LVS;
-* the floorplan at TAPS = 4 (the last floorplan run took the TAPS = 6 netlist);
-* the core trunk, which the trial tree does not follow yet, and the insertion delay and skew of
-  every tree at every corner;
-* the matched ``east_clk`` delay and the single leaf of the 38 east flops;
-* the placement of units in the band (capture flops beside the west pins, read-data flops beside
-  the port 1 pins, ring node and register file below the centre gap), which the placement
-  scripts leave to the placer;
-* the scan chains.
+* the core clock tree: insertion up to 5.3 ns and skew 2.0 ns at ss, against 3.5 ns and 0.7 ns,
+  so a chip-level path into or out of a core register sees up to 2 ns of extra skew;
+* antenna violations on 466 nets and one short through ``u_snap_2``, so the GDS is not clean;
+* shift-mode removal at the reset synchronizers and hold at the west lanes, a few hundred
+  picoseconds short at the fast corner.
 
 Every timing figure that involves a macro rests on the macro's typical-only Liberty view and is an
 estimate.

@@ -392,17 +392,23 @@ Clocks
      - 50 ns, asynchronous
      - ring node and the ring end of the register bridge
 
-The core tree starts at the ``clk`` pin in the middle of the north edge and comes down through
-the centre gap of the north macro row, between ``u_snap_1`` and ``u_snap_2``, to a root in the
-middle of the band. From the root a balanced trunk of large clock buffers, about 1 mm apart, runs
-east and west along the band. The clock gates sit below the trunk taps, and the macro clock pins
-hang on branches, ``clk1`` from the band side and ``clk0`` through the gaps between the macros.
-No flop and no gated clock is placed in a gap or an outer channel. The tree must stay within
-3.5 ns of insertion delay and 0.7 ns of skew at ss, and the design review (R9) estimates 2.6 to
-2.9 ns for this trunk. The 38 east flops share one leaf, which also drives ``east_clk`` (see East
-lanes).
+The core tree starts at the ``clk`` pin in the middle of the north edge. An entry buffer at the
+pin drives the root, a ``sky130_fd_sc_hd__clkbuf_16`` in the middle of the band, through the
+centre gap of the north macro row, between ``u_snap_1`` and ``u_snap_2``. The root drives four tap
+buffers on the centre line of the band, at one, three, five and seven eighths of the core width
+(about 770 um apart), and one feed buffer for each clock gate with more than 100 sinks, placed at
+the tap nearest to that gate. A level of branch buffers between the root and the taps was left
+out, because it cost 0.6 ns at ss, more than the wire length that it evened out. Every other
+core sink (flops, macro clock pins, the small clock gates and the east leaf) hangs on the tap
+nearest to it in x, and the tree builder builds the tree below each tap and below each gate. The
+large gates (delay line, search engine, spectrum) are fed from the root because the trees below
+them are deeper than a tap's. No flop and no gated clock is placed in a gap or an outer channel.
+The tree must stay within 3.5 ns of insertion delay and 0.7 ns of skew at ss, and the design
+review (R9) estimated 2.6 to 2.9 ns for this trunk. The 38 east flops share one leaf, which also
+drives ``east_clk`` (see East lanes).
 
-The ``fe_clk`` tree is local to the west pin group and serves the capture flops, the write side
+Each of the ``fe_clk`` and ``ring_clk`` pins drives an entry buffer beside it, so that the port's
+driver sees one short wire. The ``fe_clk`` tree is local to the west pin group and serves the capture flops, the write side
 of the FIFO with its storage, and the synchronizers into ``fe_clk``, within 3.0 ns of insertion
 delay and 0.5 ns of skew. The ``ring_clk`` tree serves the ring node and the ring end of the
 bridge below the centre gap of the north row. The requirements give it no insertion or skew
@@ -488,7 +494,7 @@ domain, so shift mode needs no lockup latch and has no path between clocks.
      - ``fe_clk``
      - capture flops, FIFO write side and storage, synchronizers into ``fe_clk``, front-end
        reset synchronizer
-     - 392
+     - 391
    * - 1
      - ``ring_clk``
      - ring node, ring end of the bridge, synchronizers into ``ring_clk``, ring reset
@@ -496,13 +502,20 @@ domain, so shift mode needs no lockup latch and has no path between clocks.
      - 261
    * - 2 to 7
      - ``clk``
-     - all other flops, split evenly
-     - 6,922 in all, about 1,154 each
+     - all other flops, in six slabs of equal count from west to east
+     - 6,862 in all, 1,143 or 1,144 each
 
-The counts are those of the elaborated RTL, 7,575 flops in all. Balanced chains would hold 947
-each, so every pattern shifts 22% longer than with balanced chains. The design review (R10) found
-this imbalance and left it, because no requirement is affected. Its estimate of 200 flops for
-chain 0 left out the 336 storage flops of the FIFO, which are written on ``fe_clk``.
+The counts are those of the synthesized netlist, 7,514 flops in all (the elaborated RTL has
+7,575, and synthesis merges equal registers). Balanced chains would hold 940 each, so every
+pattern shifts 22% longer than with balanced chains. The design review (R10) found this imbalance
+and left it, because no requirement is affected. Its estimate of 200 flops for chain 0 left out
+the 336 storage flops of the FIFO, which are written on ``fe_clk``.
+
+Every flop becomes a scan flop of the same function after the floorplan. The chains are stitched
+after global placement by location: each chain's flops are ordered up and down columns 64 um wide
+(32 um for chains 0 and 1), west to east, and no chain ends on a flop of a synchronizer, so that
+``scan_out`` never loads a synchronizer's first stage. The flow writes the chain list with each
+chain's length and end flops next to the database.
 
 Port timing
 -----------
@@ -531,15 +544,19 @@ output delay of +0.8 ns (min) and -0.8 ns (max). With 0.4 ns of setup and 0.05 n
 uncertainty, data minus clock at the pins must lie between -0.8 + 0.05 = -0.75 ns and
 0.8 - 0.4 = +0.40 ns, at ss and at ff. The window is 1.15 ns wide and centred on -0.175 ns.
 
-The 38 east flops (``east_tx``) sit in one cluster against the east edge, beside the east pin
-group, and share one leaf of the core tree. ``east_clk`` is driven from the same leaf through
-``u_east/u_east_clk_buf`` and a matched delay, so that the clock path from the leaf to the
+The 38 east flops (``east_tx``) are moved against the east edge, each beside its pin, after
+global placement, and share one leaf buffer of the core tree, which takes the place of a leaf of
+the tap's tree. ``east_clk`` is driven from the same leaf through ``u_east/u_east_clk_buf`` and a
+matched delay, ``u_east/u_east_clk_delay``, so that the clock path from the leaf to the
 ``east_clk`` pin equals a lane's path (flop clock-to-output and the wire to its pin) plus 0.175 ns.
 Data minus clock then sits in the middle of the window, with 0.575 ns on each side for the spread
 of the 38 lanes and for the difference between the corners. The insertion delay of the leaf
 cancels, because data and clock both start from it. The lanes and the clock path are built from
 similar cells and wires of similar length, with the ``east_clk`` pin at the centre of the group,
-so that they scale together between ss and ff.
+so that they scale together between ss and ff. The clock-tree script picks the delay cell at ss
+from seven candidates (``clkbuf_2``, ``clkdlybuf4s15_1`` to ``clkdlybuf4s50_1`` and
+``dlygate4sd1_1`` to ``dlygate4sd3_1``) as the one with the largest smaller margin of setup and
+hold at the pins.
 
 Floorplan and power
 -------------------

@@ -44,7 +44,46 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - not routed
      - not routed
      - as placed
-
+   * - Designed tree, gates on the taps (`first_pass.rst`)
+     - cb86dcc
+     - clock tree
+     - -5.84 (scan enable, flow bound); ``clk`` skew 2.98
+     - -2,349.99
+     - not repaired
+     - not routed
+     - not routed
+     - as placed
+   * - Designed tree, large gates from the root, timing repair (`first_pass.rst`)
+     - cb86dcc
+     - repaired at two corners
+     - +0.16
+     - 0.00
+     - +0.09 (ff), 232 hold buffers
+     - not routed
+     - not routed
+     - 2,915,699 um2 with macros, 49%
+   * - Global routing (`first_pass.rst`)
+     - cb86dcc
+     - global route
+     - -0.15 (scan enable, flow bound); east lanes not valid with two corners
+     - -122.56
+     - +0.06 on ``clk``
+     - 354 gcells, all at the south macro row's pin edge
+     - not routed
+     - as repaired
+   * - Routed, full sign-off (`first_pass.rst`)
+     - fc0dde2
+     - routed, GDS, ``signoff run``
+     - +0.094 (func, ss, sign-off parasitics)
+     - 0.00
+     - +0.087 (func, ff); shift removal -0.90 (ss)
+     - 354 gcells at global route
+     - 1 router short; kit DRC clean
+     - 587,137 um2 of cells, die 6.71 mm2
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
 (constrained, sdc, exceptions and placement pass) and the floorplan check.
+
+RTL freeze: after the first full pass, the RTL as of commit 60c5a0f, unchanged through that pass,
+is frozen. No report of the pass called for an RTL change. A later change needs a reason from a
+report, a review or a failing test.

@@ -37,5 +37,22 @@ and failed as it should. None of the bad inputs is committed.
        wrapping sums, half-up search rounding, and others)
      - each failed its check, exit 1
 
+   * - ``scripts/check_floorplan.tcl``, chains
+     - the placed database in which the first stitching script had left the 1,234 enable flops
+       (``sedfxtp``) off the chains
+     - "6280 of 7514 scan flops on the chains", exit 1
+   * - ``scripts/scan_shift.sh``
+     - a copy of the placed netlist with one scan input moved past a flop, another with one scan
+       input tied low, a chain list whose lengths do not match the netlist, a missing netlist, a
+       malformed chain list, and time limits of 3 and 12 s
+     - chain 4 measured 1008 against 1009; chain 2 matched at no delay; "the chains list ... the
+       netlist has ... scan flops"; and each input fault named, all with exit 1
+   * - ``scripts/clock_report.sh``
+     - the placed database, which has no clock tree; the first clock-tree database, whose core
+       tree misses its limits; a missing database, SPEF or corner view; a SPEF without the clock
+       nets
+     - "no clock tree under clk, fe_clk, ring_clk"; the misses by corner; the missing file
+       named; "1053 of 1054 clock net drivers have no parasitics", all with exit 1
+
 The supply gate also caught a real fault on its first runs: ``repair_design`` had used
 ``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
