@@ -84,6 +84,11 @@ CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passe
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
 (constrained, sdc, exceptions and placement pass) and the floorplan check.
 
+CI on a clean clone of f705807 (``.ci/run`` with an empty HOME, 8 threads) passed in 24 min 29 s:
+design, bench, coverage (100% of lines and branches) and mutants (29 of 30, 18 of 20), synthesis
+to placement with scan stitching, ``signoff run --early`` and the floorplan and scan check (7,514
+of 7,514 scan flops on the chains).
+
 RTL freeze: after the first full pass, the RTL as of commit 60c5a0f, unchanged through that pass,
 is frozen. No report of the pass called for an RTL change. A later change needs a reason from a
 report, a review or a failing test.

@@ -262,3 +262,8 @@ Own checks on the final database
 
 The insertion figures include the 0.32 ns (ss) that the SDC's ``buf_4`` port driver adds ahead of
 the pin.
+
+A second full run on the same layout, with the shift-mode constraint fix and the pending list
+(``signoff run signoff/helena_chn.toml -j 8 --record``, 32 min), ended SIGNOFF OPEN: the
+checks antenna, electrical, slack, clocks, routing and lvs fail only on pending items, and every
+other check passes. Its figures are in ``runs/signoff.csv``.

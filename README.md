@@ -24,15 +24,15 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 ## Status
 
 The block has been through its first full pass to GDS and is **not signed off**. The full
-`signoff run` on the routed design of commit fc0dde2 (run `build/signoff/helena_chn`) ended
-SIGNOFF FAIL, before the pending list existed. The timing checks were then repeated after a
-shift-mode constraint fix (run `build/signoff-timing`). Every item that still fails is now listed
-in `signoff/pending` with its figure and next step, so the next full run should end SIGNOFF OPEN;
-that run has not been made. Functional timing closes at all three corners. The misses are the
-core clock tree's skew and insertion delay, shift-mode removal and hold at the reset
-synchronizers and west lanes, 466 antenna nets, one routing short through a snapshot macro, 28
-slew violations, clock-pin slew on the east leaf, and port buffers. The pass is recorded in
-[runs/first_pass.rst](runs/first_pass.rst).
+`signoff run` on the routed design of commit fc0dde2 (run `build/signoff/helena_chn`, 32 min on
+12 threads) ended SIGNOFF FAIL, before the pending list existed. After a shift-mode constraint fix
+and the pending list, a second full run on the same layout (`build/signoff-final`, commit
+f705807's configuration, 32 min on 8 threads, with `--record`) ended **SIGNOFF OPEN**: every
+check that fails is listed in `signoff/pending` with its figure and next step. Functional timing
+closes at all three corners. The misses are the core clock tree's skew and insertion delay,
+shift-mode removal and hold at the reset synchronizers and west lanes, 466 antenna nets, one
+routing short through a snapshot macro, 28 slew violations, clock-pin slew on the east leaf, and
+port buffers. The pass is recorded in [runs/first_pass.rst](runs/first_pass.rst).
 
 RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. From here on an RTL change
 needs a reason from a report, a review or a failing test. No report of this pass called for one.
@@ -64,7 +64,7 @@ typical-only timing view are estimates.
 | Routing | no violation | 1 short (pending) | same run |
 | Antennas | no violation | 466 nets (pending) | same run |
 | DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS 465 faults, all on the one short | same run |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL before the pending list; every failing item now pending | same run |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (every failing item pending) | full `signoff run` with the pending list, `build/signoff-final` |
 
 ## Open items
 
