@@ -80,7 +80,41 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
 
-# Sort the cells into added, resized and untouched
+# A read pin of the SRAM may drive only the view's max_capacitance. Its
+# load cells stand where the placer and legalization left them, and where
+# they stand far off the pin the net's wire can break the limit: in the
+# closure run u_spec_1/u_macro/dout1[11] drove 29.02 fF against 27.56 fF
+# through a buffer 65 um along the edge from its pin. Every load of a macro
+# output net that comes within cap_share of the limit on this stage's
+# parasitics moves over its pin, diodes too, and is legalized below.
+set cap_share 0.8
+set channel [open $sram_lib]
+regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $channel] -> macro_cap_limit
+close $channel
+set macro_cap_limit [expr {$macro_cap_limit * 1e-12}]
+set slow_corner [sta::find_scene slow]
+set moved_loads 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    set load [[get_nets [$net getName]] capacitance $slow_corner max]
+    if {$load < $cap_share * $macro_cap_limit} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    puts [format "ECO: %s/%s drives %.2f fF against %.2f fF; moving its loads to the pin" \
+      [$inst getName] [[$iterm getMTerm] getName] [expr {$load * 1e15}] [expr {$macro_cap_limit * 1e15}]]
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst} continue
+      $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $pin_y
+      incr moved_loads
+    }
+  }
+}
+puts "ECO: $moved_loads load cell(s) of macro outputs moved to their pins"
+
+# Sort the cells into added, resized, moved and untouched
 set added {}
 set resized {}
 set locked {}
@@ -90,7 +124,8 @@ foreach inst [$block getInsts] {
     lappend added $inst
   } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
     lappend resized $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && [dict get $cells_before $name] eq
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     lappend locked $inst
   }
 }
@@ -122,6 +157,39 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Give each net of a moved cell guides over the span from the cell's old
+# place to its new one, on every routing layer and on the global-route
+# grid, so that the router reaches the new place from the old guides.
+set grid [expr {round($macro_grid * [$block getDbUnitsPerMicron])}]
+set guide_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer [lindex [split $signal_layers -] end]] getRoutingLevel]} {
+    lappend guide_layers $layer
+  }
+}
+set moved_nets 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} continue
+  lassign [dict get $cells_before $name] master old_location
+  if {$master ne [[$inst getMaster] getName] || $old_location eq [$inst getLocation]} continue
+  set box [$inst getBBox]
+  lassign $old_location old_x old_y
+  set x0 [expr {min($old_x, [$box xMin]) / $grid * $grid}]
+  set y0 [expr {min($old_y, [$box yMin]) / $grid * $grid}]
+  set x1 [expr {(max($old_x + [$box getDX], [$box xMax]) + $grid - 1) / $grid * $grid}]
+  set y1 [expr {(max($old_y + [$box getDY], [$box yMax]) + $grid - 1) / $grid * $grid}]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    foreach layer $guide_layers {
+      odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+    }
+    incr moved_nets
+  }
+}
+puts "ECO: guides added to $moved_nets net(s) of moved cells"
 
 # Reroute the nets of the shorts as well
 foreach net $short_nets {
@@ -165,12 +233,12 @@ foreach pass {1 2} {
 # Route in detail. The router can stop on a pin of a net that this stage
 # left alone (DRT-1231, no access point) while that net keeps its old wire,
 # so the wires of those nets are destroyed too and the route is run again.
-if {[dict size $touched_nets]} {
-  set route_start [clock seconds]
+proc route_detail {label} {
+  set start [clock seconds]
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
-      detailed_route -output_drc $flow_dir/reports/eco_drc.rpt -or_seed 1 -verbose 1
+      detailed_route -output_drc $::flow_dir/reports/eco_drc.rpt -or_seed 1 -verbose 1
     } message]
     set log [utl::teeStringEnd]
     if {!$failed} break
@@ -180,32 +248,57 @@ if {[dict size $touched_nets]} {
     }
     foreach {line pin} $blocked {
       set split [string last / $pin]
-      set iterm [[$block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
+      set iterm [[$::block findInst [string range $pin 0 [expr {$split - 1}]]] findITerm [string range $pin [expr {$split + 1}] end]]
       set net [$iterm getNet]
-      dict set touched_nets [$net getName] $net
+      dict set ::touched_nets [$net getName] $net
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       puts "ECO: routing $pin again on [$net getName]"
     }
   }
-  puts "ECO: detailed route took [expr {([clock seconds] - $route_start) / 60.0}] min in $attempt attempt(s)"
+  puts "ECO: $label detailed route took [expr {([clock seconds] - $start) / 60.0}] min in $attempt attempt(s)"
+}
+
+if {[dict size $touched_nets]} {
+  route_detail repair
 } else {
   puts "ECO: nothing to reroute"
+}
+
+# Antenna rounds. Detailed routing's own wiring breaks the rule on nets that
+# the stage after global routing left clean (45 nets in the closure run),
+# and rerouted nets can break it again. Each round gives the offending nets
+# diodes, legalizes only the new cells and routes again, until no net breaks
+# the rule or the rounds run out; a net left is reported, and sign-off's
+# antenna check judges the layout. On the closure run's routed database the
+# rounds went 45, 4, 2, 1, 0 nets at about 8 minutes each, mostly the
+# router's fixed start, so six rounds leave room.
+set antenna_rounds 6
+for {set round 1} {1} {incr round} {
+  set antenna_count [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt]
+  puts "ECO: $antenna_count net(s) break an antenna rule before antenna round $round"
+  if {$antenna_count == 0 || $round > $antenna_rounds} break
+  set names_before [lmap inst [$block getInsts] {$inst getName}]
+  set locked [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set inst
+  }]
+  foreach inst $locked {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_antennas -iterations 1 -ratio_margin 10
+  detailed_placement -max_displacement {100 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "ECO: antenna round $round added [expr {[llength [$block getInsts]] - [llength $names_before]}] cell(s)"
+  route_detail "antenna round $round"
 }
 global_connect
 check_supplies
 write_db $flow_dir/eco.odb
-
-# Check antennas on the rerouted nets
-check_antennas -report_file $flow_dir/reports/eco_antennas.rpt
-set antenna_nets {}
-dict for {name net} $touched_nets {
-  if {[$block findNet $name] ne "NULL" && [ant::check_net_violation $net] > 0} {
-    lappend antenna_nets $name
-  }
-}
-puts "ECO: [llength $antenna_nets] rerouted nets break an antenna rule: [lrange $antenna_nets 0 19]"
 
 # Report after the ECO on fresh parasitics
 annotate_routing $flow_dir/eco.odb eco_after
