@@ -413,3 +413,43 @@ Unlike the first pass's round on the routed design (2,690 diodes, 3,535 router v
 after 20 minutes), a round from 45 nets converged quickly. The ECO stage is the place for these
 rounds, together with the capacitance fix at ``u_spec_1/u_macro/dout1[11]``; their slack, slew and
 DRC after the new diodes were not checked.
+
+ECO stage: macro read pins and antenna rounds
+---------------------------------------------
+
+Both fixes went into the ECO stage (``flow/eco.tcl``, commit 2568f66) and were first run on a copy
+of the closure run's routed database, on 6 threads, before any full run.
+
+Macro read pins. The stage sums each macro output net's capacitance on its own extraction and,
+for every net within 80% of the SRAM view's ``max_capacitance`` (27.56 fF), moves the net's loads
+over the pin; legalization then moves only those cells, and their nets get guides over the span
+they moved. The closure run's ``dout1[11]`` of ``u_spec_1`` was routed from its met4 pin up 21 um,
+65 um along met3 and down again to a buffer beside another read pin's; sign-off's parasitics gave
+it 29.02 fF, while the other 255 read pins in use stay at or under 21.9 fF::
+
+    ECO: u_snap_2/u_macro/dout1[3] drives 22.76 fF against 27.56 fF; moving its loads to the pin
+    ECO: u_spec_0/u_macro/dout1[19] drives 22.81 fF against 27.56 fF; moving its loads to the pin
+    ECO: u_spec_1/u_macro/dout1[11] drives 29.12 fF against 27.56 fF; moving its loads to the pin
+    ECO: 6 load cell(s) of macro outputs moved to their pins
+    ECO: 9 nets to reroute
+    ECO: repair detailed route took 5.48 min in 1 attempt(s)
+
+Antenna rounds. After the repair route, each round runs ``check_antennas``, then
+``repair_antennas -iterations 1 -ratio_margin 10`` with every other cell locked, legalizes the
+diodes and routes in detail; the loop ends when no net breaks a rule or after six rounds. Each
+round took 7 to 8 minutes, mostly the router's fixed start::
+
+    ECO: 45 net(s) break an antenna rule before antenna round 1    (91 diodes)
+    ECO: 4 net(s) break an antenna rule before antenna round 2     (5 diodes)
+    ECO: 2 net(s) break an antenna rule before antenna round 3     (2 diodes)
+    ECO: 1 net(s) break an antenna rule before antenna round 4     (1 diode)
+    ECO: 0 net(s) break an antenna rule before antenna round 5
+    ECO after: 0 slew and capacitance violations
+    ECO after: 0 routing violations
+
+The last net of each round was a new one, made by the previous round's rerouting, at most a few
+percent over its ratio (410.9 against 400 on met1 at a flop's scan input in round 4). On this
+stage's final database, ``signoff run --only placement,routing,antenna,parasitics,slack,clocks,electrical,lvs``
+passed every item but the two pending rows, which no longer failed (the pending list was then
+removed); setup at ss +0.409 ns and hold at ff +0.053 ns, as in the closure run.
+
