@@ -203,7 +203,9 @@ Resets
 
 The three resets are active low. You may assert each one at any time, alone or with the others,
 in any order. Each asserts at once and is released through a synchronizer in its own domain, so
-that domain's clock must run for the release to take effect.
+that domain's clock must run for the release to take effect. Keep ``clk`` running while
+``ring_rst_n`` is low: with ``clk`` stopped for the whole pulse, the bridge's core end is not
+reset and can execute the last request again (found by analysis, not simulated).
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +334,7 @@ compares the scan ports and the recovery and removal of each reset at the flops 
 Every slack of the model must lie within 0.030 ns of the flat one.
 
 A model's output arc takes your load as if it sat at the block's driver. Every port therefore has
-a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the closure's
+a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the release
 database every model lies within 0.0015 ns of flat timing in both modes at every corner. Before
 the port buffers, ``scan_out[7]`` was driven from about 490 um inside the block and its model
 was 0.10 ns optimistic at ss.
@@ -372,7 +374,7 @@ The static IR drop is held to 3% of each rail, with 5 mW for each macro. Drops a
 levels of a hierarchy, so the 3% is shared between your grid and the block. The block's own share
 is its drop with the supply fed only at both ends of every met5 strap, at the west and east core
 edges: 0.44% on VDD and 0.46% on VSS (8.3 mV at 1.80 V, worst near the clock trunk below the
-north row's centre gap), from sign-off's static analysis of the closure's layout with 151.3 mW
+north row's centre gap), from sign-off's static analysis of the release layout with 151.35 mW
 on the workload. That leaves 2.5% of each rail for your grid up to the strap ends. If your grid can reach only one
 end of each strap, the block's share grows to roughly four times as much, and you must then feed
 both ends.
@@ -414,8 +416,8 @@ block or in the timing models, is an estimate.
 Known weaknesses
 ----------------
 
-The block is not signed off. What stays open is listed, with its figure, in the pending list of
-the sign-off configuration and in the README. These items matter to you:
+Release 1.0 is signed off in both modes at every corner, with nothing pending. These items still
+matter to you:
 
 * A gap in ``clk`` or ``fe_clk`` too short to empty or fill the FIFO (up to 6 missing ``fe_clk``
   edges or 3 missing ``clk`` edges) shifts the west-to-east delay by that many cycles without any
@@ -430,8 +432,5 @@ the sign-off configuration and in the README. These items matter to you:
 * The OPEN status cannot be provoked from the ports, because the node's 16-cycle delay always
   leaves the previous answer in time, so no test has seen it. The host should never receive it.
   If it does, the request was not executed and can be sent again.
-* The core clock tree misses its limits: insertion up to 5.3 ns and skew 2.0 ns at ss, against
-  3.5 ns and 0.7 ns. The models contain this insertion.
-* The GDS has antenna violations on 466 nets and one short through ``u_snap_2``.
-* Shift-mode removal at the reset synchronizers and hold at the west lanes are short by up to
-  0.9 ns, so shift timing is not closed.
+* A ring reset with ``clk`` stopped throughout can repeat the last request (see Resets).
+* Every timing figure that involves the SRAM rests on its typical-only view (see SRAM views).

@@ -89,6 +89,15 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0 gcells
      - 0 router violations; kit DRC and LVS clean; 45 antenna nets
      - 616,440 um2 of cells, die 6.71 mm2
+   * - Release 1.0, ``make signoff`` from a clean checkout (`release.rst`)
+     - 2568f66
+     - routed, ECO with antenna rounds, GDS, ``signoff run``
+     - +0.409 (func, ss, sign-off parasitics); shift +4.09
+     - 0.00
+     - +0.053 (func and shift, ff); shift removal +0.080 (ff)
+     - 0 gcells
+     - 0 router violations; kit DRC and LVS clean; 0 antenna nets
+     - 616,688 um2 of cells, die 6.71 mm2
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
@@ -107,3 +116,6 @@ CI on a clean clone of bbc5171 (``.ci/run`` with an empty HOME, 8 threads) passe
 with the sign-off function checks running beside the flow: design, bench, coverage and mutants
 (29 of 30, 18 of 20), synthesis to placement with the closure's floorplan, port buffers and scan
 stitching, ``signoff run --early`` and the floorplan and scan check.
+
+CI on a clean clone of 2568f66 (``.ci/run`` with an empty HOME, 8 threads) passed in 19 min 40 s,
+beside the release run's first stages.

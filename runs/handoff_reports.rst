@@ -1,11 +1,11 @@
 Hand-off reports
 ================
 
-Excerpts of the hand-off reports on the closure's routed database, built by ``make signoff`` from
-a clean checkout of commit dc4a5d7. The lane-skew and clock reports read sign-off's parasitics of
-the second full ``signoff run`` on that database, and the model check those of the first; both
-runs extracted the same database. The latency report simulates the RTL. The lane budgets are the specification's. The full outputs are rebuilt by
-``make lane-skew``, ``make latency``, ``make clock-report`` and ``make model-check``.
+Excerpts of the hand-off reports on the release 1.0 database, built by ``make signoff`` from a
+clean checkout of commit 2568f66. The lane-skew, clock report and model check read the parasitics
+that sign-off extracted in that run, and the latency report simulates the RTL. The lane budgets are
+the specification's. The full outputs are rebuilt by ``make lane-skew``, ``make latency``,
+``make clock-report`` and ``make model-check``.
 
 Lane skew
 ---------
@@ -20,7 +20,7 @@ the pins::
 
 The east lanes at ss, from the clock report (data minus clock at the pins, late and early)::
 
-    East port: east_clk pin at 4.383 ns late, 3.966 ns early
+    East port: east_clk pin at 4.382 ns late, 3.965 ns early
       lane         flop clock   data late - clock late   data early - clock early
       east_i[0]     3.117        -0.174                   -0.222
       east_i[1]     3.117        -0.177                   -0.223
@@ -52,16 +52,17 @@ pins for every channel, across power-on, three core resets and three front-end r
 Timing models
 -------------
 
-``make handoff`` built the views in 11 min 21 s: the GDS, the abstract LEF, a Liberty model for
-each of ``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, the netlist, a SPEF
-for each corner and the stand-alone SDC of both modes. ``make model-check`` compared every model
-with flat timing of the routed block within 0.030 ns::
+``make handoff`` on the release build took 12 min 21 s and wrote the GDS, the abstract LEF, a
+Liberty model for each of ``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+(each in a session of its own), the netlist, a SPEF for each corner and the stand-alone SDC of
+both modes. ``make model-check`` (5 min 30 s) compared every model with flat timing of the routed
+block within 0.030 ns::
 
     model check summary:
-      func ss_100C_1v60: Compared 156 slacks in func at ss_100C_1v60, largest error -0.0015 ns, tolerance 0.030 ns
-      func tt_025C_1v80: Compared 156 slacks in func at tt_025C_1v80, largest error +0.0011 ns, tolerance 0.030 ns
-      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error +0.0009 ns, tolerance 0.030 ns
+      func ss_100C_1v60: Compared 156 slacks in func at ss_100C_1v60, largest error +0.0015 ns, tolerance 0.030 ns
+      func tt_025C_1v80: Compared 156 slacks in func at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
+      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error +0.0010 ns, tolerance 0.030 ns
       shift ss_100C_1v60: Compared 38 slacks in shift at ss_100C_1v60, largest error +0.0015 ns, tolerance 0.030 ns
-      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error +0.0011 ns, tolerance 0.030 ns
+      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
       shift ff_n40C_1v95: Compared 38 slacks in shift at ff_n40C_1v95, largest error +0.0009 ns, tolerance 0.030 ns
     MODEL CHECK PASS

@@ -11,7 +11,7 @@ travel on a byte-wide register ring.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of the closure pass (commit dc4a5d7, drawn by
+The picture shows the routed layout of release 1.0 (commit 2568f66, drawn by
 `scripts/layout_picture.py` from `make signoff` on a clean checkout): snapshot macros along the
 north edge, spectrum macros along the south edge, each row set back from the core edge behind a
 strip of repeater rows, and the logic in the band between them, west to east along the data flow.
@@ -23,78 +23,62 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 
 ## Status
 
-The block is **not signed off**: its sign-off is **SIGNOFF OPEN** with two items pending, 45
-antenna nets and one SRAM read-data pin 1.5 fF over its capacitance limit. Every other check of
-`signoff run` passes, in `func` and `shift` at ss, tt and ff, and every own check passes.
+**Release 1.0 is commit 2568f66, signed off: SIGNOFF PASS** in `func` and `shift` at ss, tt and
+ff, with every own check passing. Later commits add only run records and documents.
 
-`make signoff SIGNOFF_ARGS=--record` ran in one piece from a clean checkout of commit dc4a5d7, with
-`build/` empty, in 132 min on 8 threads (synthesis to GDS 87 min, `signoff run` 38 min, own
-checks 7 min). Its `signoff run` ended SIGNOFF FAIL only because seven pending rows of the first
-pass no longer failed; its clock report and lane-skew report stopped on an antenna diode that
-they took for a second west-lane endpoint. After the pending list was renewed (bbc5171) and the
-clock report fixed (8fad733), a second full `signoff run --record` on the same build (39 min)
-ended SIGNOFF OPEN, and `make clock-report` and `make lane-skew` passed. `runs/signoff.csv` is
-that run's record. The pass is described in [runs/closure.rst](runs/closure.rst), the first pass
-in [runs/first_pass.rst](runs/first_pass.rst).
-
-The hand-off views (`make handoff`) were built from that database and `make model-check`
-passed; they come from a block that is not signed off. Excerpts of the lane-skew, latency and
-model reports are in [runs/handoff_reports.rst](runs/handoff_reports.rst).
+`make signoff SIGNOFF_ARGS=--record` ran in one piece on a clean checkout of 2568f66, with
+`build/` empty, in 170 min on 8 threads (synthesis to GDS 116 min, `signoff run` 45 min, own
+checks 10 min), and ended `SIGNOFF PASS helena_chn: 28 passed`. `runs/signoff.csv` is its record.
+`signoff run --release` on the same build, from a checkout of 1daf11d (2568f66 with the renewed
+record) beside the locked limits, also ended SIGNOFF PASS (30 checks). `make handoff` (12 min 21 s)
+and `make model-check` (MODEL CHECK PASS, largest error 0.0015 ns) ran on that build. All are
+recorded in [runs/release.rst](runs/release.rst) and
+[runs/handoff_reports.rst](runs/handoff_reports.rst).
+The closure pass that led there is in [runs/closure.rst](runs/closure.rst), the first pass in
+[runs/first_pass.rst](runs/first_pass.rst).
 
 RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. The closure settled the ring
 request executed just before a core reset in the specification without an RTL change.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. "Closure run" is `make signoff` on a
-clean checkout of dc4a5d7 with the second `signoff run` on its build (parasitics extracted by
-sign-off). Figures that rest on the SRAM's typical-only timing view are estimates.
+Each figure names the commit and the run that produced it. "Release run" is `make signoff` on a
+clean checkout of 2568f66 (parasitics extracted by sign-off). Figures that rest on the SRAM's
+typical-only timing view are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, closure run |
+| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, release run |
 | Sweep time | at most 12,288 cycles | 10,049 | same run |
 | Channel search | at most 640 cycles | 497 | same run |
-| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `make latency` in the closure run |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | closure run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | closure run |
-| Gate simulation | every run on both netlists | 22 of 22 | closure run |
-| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 64,439 logic cells, buffers and ties aside (66,400 synthesized); 76,246 placed | closure run, size check |
-| Outline | 1.6:1 at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um = 6,709,892 um2 | floorplan stage and goals check, closure run |
-| Setup, func, ss / tt / ff | no negative slack | +0.409 / +0.437 / +0.438 ns (east lanes); registers +0.784 ns at ss | closure run |
-| Hold, func, ss / tt / ff | no negative slack | +0.354 / +0.132 / +0.054 ns | closure run |
-| Setup and hold, shift | no negative slack | setup +4.09 ns at ss; hold +0.054 ns at ff; removal +0.17 / +0.13 / +0.080 ns | closure run |
-| Core clock tree | skew 0.7 ns, insertion 3.5 ns from the `clk` pin | ss 0.480 ns, 2.486 to 2.965 ns; tt 0.278 ns, 1.389 to 1.667 ns; ff 0.189 ns, 0.904 to 1.093 ns (port driver 0.28 ns at ss, not counted) | `make clock-report` with sign-off's parasitics, closure run |
+| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `make latency` in the release run |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | release run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run |
+| Gate simulation | every run on both netlists | 22 of 22 | release run |
+| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 64,439 logic cells, buffers and ties aside (66,400 synthesized); 76,345 placed | release run, size check |
+| Outline | 1.6:1 at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um = 6,709,892 um2 | floorplan stage and goals check, release run |
+| Setup, func, ss / tt / ff | no negative slack | +0.409 / +0.437 / +0.438 ns (east lanes) | release run |
+| Hold, func, ss / tt / ff | no negative slack | +0.357 / +0.131 / +0.053 ns | release run |
+| Setup and hold, shift | no negative slack | setup +4.09 ns at ss; hold +0.053 ns at ff; removal +0.170 / +0.127 / +0.080 ns | release run |
+| Core clock tree | skew 0.7 ns, insertion 3.5 ns from the `clk` pin | ss 0.481 ns, 2.485 to 2.966 ns; tt 0.278 ns, 1.389 to 1.667 ns; ff 0.189 ns, 0.904 to 1.093 ns (port driver 0.28 ns at ss, not counted) | `make clock-report` with sign-off's parasitics, release run |
 | Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.049 ns, 1.421 to 1.470 ns; tt 0.028 ns; ff 0.019 ns | same |
-| Clock slew | 150 ps at register clock pins, tt | 123.6 ps | closure run, clocks check |
-| West lane band | 1.0 ns at each corner | 0.056 / 0.033 / 0.019 ns at ss / tt / ff | `make lane-skew`, closure run |
+| Clock slew | 150 ps at register clock pins, tt | 123.6 ps | release run, clocks check |
+| West lane band | 1.0 ns at each corner | 0.056 / 0.033 / 0.019 ns at ss / tt / ff | `make lane-skew`, release run |
 | East window | within 0.8 ns of `east_clk` at both corners (data minus clock -0.75 to +0.40 ns) | -0.226 to -0.130 ns at ss, -0.100 to -0.081 ns at ff | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | slew and fanout pass; 1 pin over capacitance at ss (pending) | closure run |
-| Port buffers | every port | 0 ports without a buffer | closure run |
-| IR drop | 3% per rail | VDD 0.44%, VSS 0.46% at 151.3 mW, fed at both ends of every met5 strap | closure run |
-| Routing | no violation | 0 violations, 0 shorts, 0 opens | closure run |
-| Antennas | no violation | 45 nets (pending) | closure run |
-| DRC / LVS | clean | DRC clean (236 rules; macros' insides and density not checked); LVS clean | closure run |
-| Timing models | within 0.030 ns of flat timing | largest error 0.0015 ns, both modes, every corner | `make model-check`, closure run's database |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (antenna, electrical pending) | closure run |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | release run |
+| Port buffers | every port | 0 ports without a buffer | release run |
+| IR drop | 3% per rail | 0.46% (8.3 mV) at 151.35 mW, fed at both ends of every met5 strap | release run |
+| Routing | no violation | 0 violations, 0 shorts, 0 opens | release run |
+| Antennas | no violation | 0 nets | release run |
+| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | release run |
+| Timing models | within 0.030 ns of flat timing | largest error 0.0015 ns (func and shift at ss), 0.0010 ns at tt, 0.0010 / 0.0009 ns at ff | `make model-check` on the release run's database |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock not applicable in the clone); `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release run; `--release` on its build |
 
 ## Open items
 
-Each sign-off miss stands in `signoff/pending` with its figure and next step:
+Nothing is pending in sign-off. These weaknesses stay, and the integration notes cover those that
+concern you:
 
-- 45 nets break an antenna rule after detailed routing (466 in the first pass). The stage after
-  global routing placed 3,695 diodes and 514 jumpers and left 2; detailed routing's own wiring
-  made the rest. A repair round with an incremental detailed route in the ECO stage is next.
-- One SRAM read-data pin, `u_spec_1/u_macro/dout1[11]`, drives 29.0 fF against the view's
-  27.6 fF: its load buffer was legalized 75 um from the pin, beside an antenna diode. The ECO
-  stage's `repair_design` does not buffer a net that a macro drives; moving the buffer to the pin
-  is next.
-
-Besides those:
-
-- The core tree meets its limits with less margin at ss than at the tree stage, because routing
-  and sign-off's extraction add to the trunk (see the table); the entries, trunk and taps are
-  sized from estimated loads, and 40 of the trunk nets exceed the planned trunk load.
 - A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
   `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
   specification and the integration notes tell you to apply `fe_rst_n` after any clock
@@ -102,14 +86,19 @@ Besides those:
 - A request executed just before a core reset can come back RESET. The interface defines RESET
   as an open outcome that only a coefficient write survives, and every request is safe to repeat
   (bench run `reload`).
+- If `clk` stops for the whole of a `ring_rst_n` pulse, the bridge's core end is not reset and
+  can execute the last request again. This was found by reasoning and not simulated; the
+  integration notes require `clk` to run during that reset.
 - The OPEN ring status cannot occur while `clk` runs at its rate; the specification gives the
   reason and why its logic stays. No bench run reaches it.
-- Three mutants survive and are listed as misses of the bench: the delay-line clock gate's test
-  pin, the ring node's answer-data register loaded every cycle, and the search engine's drain flag
-  set in its idle branch. No port-level test tells them from the design.
+- Three mutants survive. Each was run as a shadow beside the design through every bench run, and
+  none changes a port where the interface defines its value, so no test can catch them
+  ([runs/mutants.rst](runs/mutants.rst)). They stay listed as misses of the bench.
 - Sign-off's exceptions check notes that the east multicycle is not proved there. The testbench
-  asserts its premise at the east pins in every run, and the specification derives it; the
-  note stays because sign-off does not read the testbench.
+  asserts its premise at the east pins in every run, and the specification derives it.
+- The core tree's entries, trunk and taps are sized from estimated loads, and 40 of the trunk
+  nets exceed the planned trunk load; the tree still meets its limits with the margins in the
+  table.
 - The cell count (66,400 synthesized) is 66% over the requirements' 40,000. The plan's correction
   to about 64,000 cells at TAPS = 4 with the delay-mapping recipe stands in the specification;
   the locked size limit is 80,000.
@@ -155,6 +144,6 @@ Python 3 with NumPy for the model, and the sky130A PDK with `sky130_fd_sc_hd` an
 | `constraints/` | SDC for `func` and `shift`, and the flow's own |
 | `flow/` | synthesis settings and the OpenROAD stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review table, integration notes |
