@@ -483,9 +483,9 @@ Clocks
      - ring node and the ring end of the register bridge
 
 The core tree is a buffered H-tree over the middle band, fed from the ``clk`` pin at the north
-centre. Every sink, gated or not, is reached through the same six stages, so that registers of one
-region share all but the last two and the tree needs delay cells only to trim what is left. The
-band runs from x = 96.14 to 3171.24 um and from y = 519.50 to 1534.16 um (the macro rows less
+centre. Every sink, gated or not, is reached through the same seven stages, so that registers of
+one region share all but the last three and the tree needs delay cells only to trim what is left.
+The band runs from x = 96.14 to 3171.24 um and from y = 519.50 to 1534.16 um (the macro rows less
 their halo), with its centre at (1633.69, 1026.83). It is cut into 16 regions of 384.39 by
 507.33 um, eight columns by two rows, and every sink belongs to the region whose column and row
 hold it, a macro clock pin to the region of its column on its own side of the band.
@@ -502,20 +502,20 @@ hold it, a macro clock pin to the region of its column on its own side of the ba
      - one ``clkbuf_16`` beside the ``clk`` pin (1635.3, 1978)
      - the spine, about 950 um of met4 down the centre gap to the band centre
      - 0.16
-     - 0.47, 0.26
+     - 0.42, 0.27
    * - H1
      - two ``clkbuf_16`` at the band centre, one for each half
      - 768.8 um west or east to (864.91, 1026.83) or (2402.47, 1026.83)
      - 0.18
-     - 0.50, 0.29
+     - 0.49, 0.29
    * - H2
      - two ``clkbuf_16`` at each half centre, one for each quarter
      - 384.4 um to the quarter's column (x = 480.52, 1249.30, 2018.08 or 2786.86), then 253.7 um
        up and down to y = 773.17 and 1280.50
-     - 0.17
-     - 0.50, 0.28
+     - 0.19
+     - 0.51, 0.31
    * - H3
-     - two ``clkbuf_16`` at each of the eight points of H2, one for each region
+     - two ``clkbuf_16`` at each of the eight ends of H2, one for each region
      - 192.2 um west or east to the region centre, then to the region's taps
      - at most 0.20
      - 0.53, 0.32
@@ -523,44 +523,47 @@ hold it, a macro clock pin to the region of its column on its own side of the ba
      - ``clkbuf_16`` at the centre of its clock gates, as many in a region as its load needs
      - the clock gates of a group
      - at most 0.15
-     - 0.47, 0.25
+     - 0.48, 0.25
    * - Gate
      - ``sdlclkp_4``: a copy of the sinks' own clock gate, or an always-enabled copy for ungated
-       sinks, at the centre of its sinks
-     - at most eight flops or an equal load
-     - at most 0.035
-     - 0.49, 0.20
+       sinks, at the centre of its leaves
+     - at most three leaves
+     - at most 0.04
+     - 0.47, 0.20
+   * - Leaf
+     - ``clkbuf_16`` at the centre of its sinks
+     - at most 20 flops within a 200 um span, a macro clock pin counting as four
+     - at most 0.10
+     - 0.38, 0.18
 
-The figures use the kit's ss Liberty tables with 0.25 ns at each input, and wires of 0.215 fF/um
-on met3 and 0.148 fF/um on met4. Met3 and met4 add only about 12 ps of RC a millimetre, so a
-buffer's delay follows its load, and a stage costs about 0.30 ns plus 0.21 ns for each millimetre
-that it drives. Long stages are therefore cheaper than short ones as long as their output slew
-stays within the limit below, and the six stages sum to about 2.96 ns at ss against the 3.5 ns
-limit. H-tree buffers whose regions hold no sink are left out.
+The figures use the kit's ss Liberty tables, each stage taking the slew of the one before, and
+wires of 0.215 fF/um on met3 and 0.148 fF/um on met4. Met3 and met4 add only about 12 ps of RC a
+millimetre, so a buffer's delay follows its load, and a stage costs about 0.32 ns plus 1.0 ns a
+picofarad. Long stages are therefore cheaper than short ones as long as their output slew stays
+within the limit below. The seven stages sum to about 3.28 ns at ss against the 3.5 ns limit, 1.89
+ns at tt and 1.30 ns at ff. H-tree buffers whose regions hold no sink are left out.
 
-Every branch passes exactly one ``sdlclkp_4``. A clock gate with more sinks than one copy serves
-is copied at the centre of each group of its sinks, and each copy has its original's enable and
-test enable, each through a ``buf_4`` shared by at most six copies, so it opens in the same
-cycles. Ungated flops and the macro clock pins get a copy of the same cell with its enable tied
-high and its test enable tied low by a ``conb_1`` beside it, which passes every edge with the same
-delay as a working gate at every corner. The gate cell is weak (its slew reaches 0.26 ns at 0.05
-pF), so each copy drives its sinks directly and no buffer level follows it. The 38 east flops and
-``u_east/u_east_clk_buf`` share one ``clkbuf_16`` in the gate stage instead, so that data and
-forwarded clock leave from one net (see East lanes).
+Every branch passes exactly one ``sdlclkp_4`` and one leaf. A clock gate with more sinks than one
+copy serves is copied at the centre of each group of its leaves, and each copy has its original's
+enable and test enable, each through a ``buf_4`` shared by at most six copies, so it opens in the
+same cycles. The original serves the group that holds its sink nearest to it. Ungated sinks get a
+copy of the same cell with its enable tied high and its test enable tied low by a ``conb_1``
+beside it, which passes every edge with the delay of a working gate at every corner. The 38 east
+flops and ``u_east/u_east_clk_buf`` share one leaf behind such a copy, so that data and forwarded
+clock leave from one net (see East lanes).
 
 The macro clock pins lie on the macros' edges, ``clk0`` up to 380 um outside the band. Clock gates
-and flops stay in the band, so each macro clock pin has its always-enabled gate at the band edge
-nearest the pin, hung directly on its region's H3 net, and a ``clkbuf_16`` beside the pin in the
-tap's place after it. A macro clock pin therefore also passes six stages, and only these buffers
-stand in the gaps and outer strips.
+and flops stay in the band, so the gate of a macro clock pin stands at the band edge nearest the
+pin and its leaf beside the pin. These leaves are the only clock cells in the gaps and outer
+strips.
 
 Regions, taps and gates differ in load, so the branches still differ by up to about 0.3 ns at
-placement. The tree stage measures each gate's clock arrival at ss and puts one small delay cell
-(``clkbuf_1`` or ``clkbuf_2``) ahead of a gate that arrives more than 0.1 ns before the latest,
-which aims the nominal skew at about half the 0.7 ns budget. With the 5% derate and the
-common-path credit, two sinks of one region then differ by the derate on their last two stages
-(about 0.1 ns), and two sinks at opposite ends of the band by the derate on five stages (about
-0.25 ns), so the skew read with OCV stays inside 0.7 ns too.
+placement. The tree stage measures each leaf's clock arrival at ss and puts one small delay cell
+(``clkbuf_1`` or ``clkbuf_2``) ahead of the gate of a leaf that arrives more than 0.1 ns before the
+latest, which aims the nominal skew at about half the 0.7 ns budget. With the 5% derate and the
+common-path credit, two sinks of one region then differ by the derate on their last three stages
+(about 0.13 ns), and two sinks at opposite ends of the band by the derate on six stages (about
+0.29 ns), so the skew read with OCV stays inside 0.7 ns too.
 
 The tree must stay within 3.5 ns of insertion delay and 0.7 ns of skew at ss, and every register
 clock pin within 150 ps of slew at tt. Insertion delay is measured from the block's ``clk`` pin to
@@ -607,13 +610,13 @@ Clock transition limit
 ^^^^^^^^^^^^^^^^^^^^^^
 
 Register clock pins must stay within 150 ps of slew at tt. In the kit's tables the slew of
-``sdlclkp_4`` at ss is 1.65 times that at tt and that of ``clkbuf_16`` 1.5 times, so 150 ps at tt
-is about 0.25 ns at ss at a gate's sinks. The gate nets are built to at most 0.22 ns at ss, which
-leaves room for routed parasitics. Buffer inputs within the tree have no such limit, but a slow
-edge adds delay spread between corners, so trunk, H-tree and tap nets are held to 0.40 ns at ss.
-Both constraints files set a clock-path transition limit of 0.40 ns on ``clk``, ``fe_clk`` and
-``ring_clk``, which the flow's repair and sign-off apply at every corner, and the clock report
-checks the 0.22 ns of the gate nets and the 0.40 ns of the others at each corner.
+``clkbuf_16`` at ss is 1.5 times that at tt, so 150 ps at tt is about 0.22 ns at ss at a leaf's
+sinks, and the leaf nets are built to at most 0.18 ns at ss, which leaves room for routed
+parasitics. Nets inside the tree drive only buffer and gate inputs and have no such limit, but a
+slow edge adds delay that spreads between corners, so entry, H-tree, tap and gate nets are held to
+0.40 ns at ss. Both constraints files set a clock-path transition limit of 0.40 ns on ``clk``,
+``fe_clk`` and ``ring_clk``, which the flow's repair and sign-off apply at every corner, and the
+clock report checks 0.22 ns on the nets to clock pins and 0.40 ns on the others at ss.
 
 Resets
 ~~~~~~
