@@ -16,6 +16,9 @@ create_generated_clock -name east_clk -source [get_ports clk] -divide_by 1 [get_
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock nets, held at ss to what the tree is built for
+set_max_transition -clock_path 0.40 [get_clocks {clk fe_clk ring_clk}]
+
 # Test inputs are held low in functional mode, so the scan multiplexers,
 # the reset bypass and the clock-gate test enables are static.
 set_case_analysis 0 [get_ports scan_en]

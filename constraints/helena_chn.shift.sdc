@@ -12,6 +12,9 @@ create_generated_clock -name east_clk -source [get_ports clk] -divide_by 1 [get_
 set_clock_uncertainty -setup 0.4 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# Clock nets, held at ss to what the tree is built for
+set_max_transition -clock_path 0.40 [get_clocks {clk fe_clk ring_clk}]
+
 # The tester holds both test inputs high while it shifts, so every flop
 # takes its scan input, every clock gate passes its clock and every reset
 # synchronizer passes its raw reset.

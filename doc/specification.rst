@@ -482,13 +482,14 @@ Clocks
      - 50 ns, asynchronous
      - ring node and the ring end of the register bridge
 
-The core tree is a buffered H-tree over the middle band, fed from the ``clk`` pin at the north
+The core tree is an H-tree of inverters over the middle band, fed from the ``clk`` pin at the north
 centre. Every sink, gated or not, is reached through the same seven stages, so that registers of
-one region share all but the last three and the tree needs delay cells only to trim what is left.
-The band runs from x = 96.14 to 3171.24 um and from y = 519.50 to 1534.16 um (the macro rows less
-their halo), with its centre at (1633.69, 1026.83). It is cut into 16 regions of 384.39 by
-507.33 um, eight columns by two rows, and every sink belongs to the region whose column and row
-hold it, a macro clock pin to the region of its column on its own side of the band.
+one region share all but the last three, and the branches are balanced by sizing their cells
+before any delay cell is added. The band runs from x = 96.14 to 3171.24 um and from y = 519.50 to
+1534.16 um (the macro rows less their halo), with its centre at (1633.69, 1026.83). It is cut
+into 16 regions of 384.39 by 507.33 um, eight columns by two rows, and every sink belongs to the
+region whose column and row hold it, a macro clock pin to the region of its column on its own
+side of the band.
 
 .. list-table:: Core tree stages
    :header-rows: 1
@@ -499,71 +500,83 @@ hold it, a macro clock pin to the region of its column on its own side of the ba
      - Load at ss, pF
      - Delay and slew at ss, ns
    * - Entry
-     - one ``clkbuf_16`` beside the ``clk`` pin (1635.3, 1978)
+     - one ``clkinv_16`` beside the ``clk`` pin (1635.3, 1978)
      - the spine, about 950 um of met4 down the centre gap to the band centre
-     - 0.16
-     - 0.42, 0.27
+     - 0.25
+     - 0.29, 0.27
    * - H1
-     - two ``clkbuf_16`` at the band centre, one for each half
+     - two ``clkinv_16`` at the band centre, one for each half
      - 768.8 um west or east to (864.91, 1026.83) or (2402.47, 1026.83)
-     - 0.18
-     - 0.49, 0.29
+     - 0.21
+     - 0.30, 0.22
    * - H2
-     - two ``clkbuf_16`` at each half centre, one for each quarter
+     - two ``clkinv_16`` at each half centre, one for each quarter
      - 384.4 um to the quarter's column (x = 480.52, 1249.30, 2018.08 or 2786.86), then 253.7 um
        up and down to y = 773.17 and 1280.50
-     - 0.19
-     - 0.51, 0.31
+     - 0.31
+     - 0.37, 0.33
    * - H3
-     - two ``clkbuf_16`` at each of the eight ends of H2, one for each region
+     - two inverters at each of the eight ends of H2, one for each region, sized by delay
      - 192.2 um west or east to the region centre, then to the region's taps
-     - at most 0.20
-     - 0.53, 0.32
+     - at most 0.35
+     - 0.32, 0.23
    * - Tap
-     - ``clkbuf_16`` at the centre of its clock gates, as many in a region as its load needs
+     - a clock buffer at the centre of its clock gates, as many in a region as its load needs,
+       sized by delay
      - the clock gates of a group
-     - at most 0.15
-     - 0.48, 0.25
+     - at most 0.20
+     - 0.44, 0.25
    * - Gate
-     - ``sdlclkp_4``: a copy of the sinks' own clock gate, or an always-enabled copy for ungated
-       sinks, at the centre of its leaves
+     - ``sdlclkp``: a copy of the sinks' own clock gate, or an always-enabled copy for ungated
+       sinks, at the centre of its leaves, sized by delay
      - at most three leaves
      - at most 0.04
      - 0.47, 0.20
    * - Leaf
-     - ``clkbuf_16`` at the centre of its sinks
+     - a clock buffer at the centre of its sinks, sized by delay
      - at most 20 flops within a 200 um span, a macro clock pin counting as four
      - at most 0.10
      - 0.38, 0.18
 
-The figures use the kit's ss Liberty tables, each stage taking the slew of the one before, and
-wires of 0.215 fF/um on met3 and 0.148 fF/um on met4. Met3 and met4 add only about 12 ps of RC a
-millimetre, so a buffer's delay follows its load, and a stage costs about 0.32 ns plus 1.0 ns a
-picofarad. Long stages are therefore cheaper than short ones as long as their output slew stays
-within the limit below. The seven stages sum to about 3.28 ns at ss against the 3.5 ns limit, 1.89
-ns at tt and 1.30 ns at ff. H-tree buffers whose regions hold no sink are left out.
+The figures are for the strongest cell of each stage (``clkinv_16``, ``clkbuf_16`` and
+``sdlclkp_4``), from the kit's ss Liberty tables with each stage taking the slew of the one
+before, and wires of 0.174 fF/um on met3 and 0.182 fF/um on met4 as the release 1.0 clock nets
+were extracted. Met3 and met4 add only about 12 ps of RC a millimetre, so a cell's delay follows
+its load. At ss an inverter is about twice as fast as a buffer of the same drive (0.30 ns against
+0.53 ns at 0.2 pF), so the four stages that carry the long wires are inverters. Their four
+inversions leave the clock true at the taps, and every gate and latch sees a true clock. The
+seven stages sum to about 2.56 ns at ss for the strongest cells, 1.50 ns at tt and 1.06 ns at
+ff, with about 0.5 ns more on the heaviest branch, against the 3.5 ns limit.
 
-Every branch passes exactly one ``sdlclkp_4`` and one leaf. A clock gate with more sinks than one
+Every branch passes exactly one clock gate and one leaf. A clock gate with more sinks than one
 copy serves is copied at the centre of each group of its leaves, and each copy has its original's
 enable and test enable, each through a ``buf_4`` shared by at most six copies, so it opens in the
 same cycles. The original serves the group that holds its sink nearest to it. Ungated sinks get a
 copy of the same cell with its enable tied high and its test enable tied low by a ``conb_1``
 beside it, which passes every edge with the delay of a working gate at every corner. The 38 east
 flops and ``u_east/u_east_clk_buf`` share one leaf behind such a copy, so that data and forwarded
-clock leave from one net (see East lanes).
+clock leave from one net (see East lanes). The macro clock pins lie on the macros' edges,
+``clk0`` up to 380 um outside the band. Their gates and leaves stand at the band edge nearest the
+pin, and the leaf drives the wire out to it, so that no clock cell stands in the gaps or the
+outer strips.
 
-The macro clock pins lie on the macros' edges, ``clk0`` up to 380 um outside the band. Clock gates
-and flops stay in the band, so the gate of a macro clock pin stands at the band edge nearest the
-pin and its leaf beside the pin. These leaves are the only clock cells in the gaps and outer
-strips.
+Regions, taps, gates and leaves differ in load, so the branches differ by up to about 0.6 ns at
+placement when every cell is the strongest. The tree stage then balances them at ss on
+placement parasitics, from the top down:
 
-Regions, taps and gates differ in load, so the branches still differ by up to about 0.3 ns at
-placement. The tree stage measures each leaf's clock arrival at ss and puts one small delay cell
-(``clkbuf_1`` or ``clkbuf_2``) ahead of the gate of a leaf that arrives more than 0.1 ns before the
-latest, which aims the nominal skew at about half the 0.7 ns budget. With the 5% derate and the
-common-path credit, two sinks of one region then differ by the derate on their last three stages
-(about 0.13 ns), and two sinks at opposite ends of the band by the derate on six stages (about
-0.29 ns), so the skew read with OCV stays inside 0.7 ns too.
+#. Each H3 inverter and each tap takes the weakest cell of its list (``clkinv_16``, ``clkinv_8``,
+   ``clkinv_4``; ``clkbuf_16``, ``clkbuf_8``, ``clkbuf_4``) that keeps the latest leaf below it
+   no later than the latest leaf of the tree.
+#. A gate whose leaves still arrive more than 0.27 ns early gets one trim cell ahead of it
+   (``clkbuf_2``, about 0.28 ns, or ``clkdlybuf4s15_2``, about 0.45 ns), the one that brings it
+   nearest the middle of that window.
+#. The gates (``sdlclkp_4``, ``sdlclkp_2``, ``sdlclkp_1``) and then the leaves (``clkbuf_16`` to
+   ``clkbuf_2``) are sized in the same way as the finer steps.
+
+The latest branch keeps its strongest cells throughout, so balancing never adds insertion delay.
+With the 5% derate and the common-path credit, two sinks of one region differ by the derate on
+their last three stages (about 0.13 ns), and two sinks at opposite ends of the band by the derate
+on six stages (about 0.28 ns), which added to the nominal skew gives the skew read with OCV.
 
 The tree must stay within 3.5 ns of insertion delay and 0.7 ns of skew at ss, and every register
 clock pin within 150 ps of slew at tt. Insertion delay is measured from the block's ``clk`` pin to
@@ -609,14 +622,16 @@ their gates closed.
 Clock transition limit
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Register clock pins must stay within 150 ps of slew at tt. In the kit's tables the slew of
+Flop and macro clock pins must stay within 150 ps of slew at tt. Clock gate inputs are not
+register clock pins and are held by the tree's own limit below. In the kit's tables the slew of
 ``clkbuf_16`` at ss is 1.5 times that at tt, so 150 ps at tt is about 0.22 ns at ss at a leaf's
-sinks, and the leaf nets are built to at most 0.18 ns at ss, which leaves room for routed
-parasitics. Nets inside the tree drive only buffer and gate inputs and have no such limit, but a
-slow edge adds delay that spreads between corners, so entry, H-tree, tap and gate nets are held to
-0.40 ns at ss. Both constraints files set a clock-path transition limit of 0.40 ns on ``clk``,
-``fe_clk`` and ``ring_clk``, which the flow's repair and sign-off apply at every corner, and the
-clock report checks 0.22 ns on the nets to clock pins and 0.40 ns on the others at ss.
+sinks, and the tree stage sizes the leaves to at most 0.18 ns at ss, which leaves room for routed
+parasitics. Nets inside the tree drive only buffer, inverter and gate inputs, but a slow edge adds
+delay that spreads between corners, so they are held to 0.40 ns at ss. Both constraints files set
+a clock-path transition limit of 0.40 ns on ``clk``, ``fe_clk`` and ``ring_clk``, which the flow's
+repair and sign-off apply at every corner. The tree stage builds to 80% of it (0.32 ns), and the
+clock report checks 0.22 ns on the nets to flop and macro clock pins and 0.40 ns on the others
+at ss.
 
 Resets
 ~~~~~~

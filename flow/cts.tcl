@@ -63,17 +63,38 @@ proc cell_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Keep a point inside the band, so that gates and taps stay out of the macro rows
+proc in_band {x y} {
+  set margin [expr {5 * $::dbu}]
+  return [list [expr {min(max($x, $::band_x0 + $margin), $::band_x1 - $margin)}] \
+    [expr {min(max($y, $::band_y0 + $margin), $::band_y1 - $margin)}]]
+}
+
+# Input capacitance of a clock pin in pF, by the kind of cell
+proc pin_cap {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return $::macro_pin_cap
+  }
+  switch [$master getName] \
+    $::clock_gate_cell {return $::gate_pin_cap} \
+    $::tree_buffer {return $::buffer_pin_cap} \
+    $::trunk_inverter {return $::inverter_pin_cap} \
+    default {return $::sink_pin_cap}
+}
+
 # Estimate the load of a net from its pins and a star of wires to their
-# centre, which is about 1.5 times the length of the routed tree. Every
-# pin counts as the input of a large clock buffer.
+# centre, which is about 1.5 times the length of the routed tree
 proc estimated_load {iterms} {
   lassign [pin_centre $iterms] x y
   set wire 0.0
+  set pins 0.0
   foreach iterm $iterms {
     set box [$iterm getBBox]
     set wire [expr {$wire + abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+    set pins [expr {$pins + [pin_cap $iterm]}]
   }
-  return [expr {$wire / 1.5 / $::dbu * $::trunk_wire_cap + [llength $iterms] * $::tap_pin_cap}]
+  return [expr {$wire / 1.5 / $::dbu * $::tree_wire_cap + $pins}]
 }
 
 # Split items {x y weight kind payload} into groups of equal weight by
@@ -106,15 +127,15 @@ proc split_items {items count} {
     [split_items [lrange $items $cut end] [expr {$count - $first_count}]]]
 }
 
-# Split pins into groups of at most a load, as a command gives it, cutting
-# the heaviest group first until only single pins stay over the limit
-proc split_by_load {iterms limit load_command} {
+# Split pins into groups of at most a load and a count, cutting the
+# heaviest group first until only single pins stay over the limit
+proc split_by_load {iterms limit max_count} {
   set groups [list [lmap iterm $iterms {list {*}[pin_centre [list $iterm]] 1 pin $iterm}]]
   while {1} {
     set heavy {}
     foreach group $groups {
-      set load [$load_command [lmap item $group {lindex $item 4}]]
-      if {$load > $limit && [llength $group] > 1} {
+      set load [estimated_load [lmap item $group {lindex $item 4}]]
+      if {($load > $limit || [llength $group] > $max_count) && [llength $group] > 1} {
         lappend heavy [list $load $group]
       }
     }
@@ -147,213 +168,188 @@ proc cluster_items {items max_weight max_span} {
   return $clusters
 }
 
+# Band and regions
+#
+# The band lies between the macro rows, less their halo, across the core.
+# It is cut into tree_columns by tree_rows regions, one H3 branch each.
+set north_bottom [$core yMax]
+set south_top [$core yMin]
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] > $core_middle} {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  } else {
+    set south_top [expr {max($south_top, [$box yMax])}]
+  }
+}
+set halo [expr {round($macro_halo * $dbu)}]
+set band_x0 [$core xMin]
+set band_x1 [$core xMax]
+set band_y0 [expr {$south_top + $halo}]
+set band_y1 [expr {$north_bottom - $halo}]
+set column_width [expr {($band_x1 - $band_x0) / double($tree_columns)}]
+set row_height [expr {($band_y1 - $band_y0) / double($tree_rows)}]
+proc column_x {column} {
+  return [expr {$::band_x0 + ($column + 0.5) * $::column_width}]
+}
+proc row_y {row} {
+  return [expr {$::band_y0 + ($row + 0.5) * $::row_height}]
+}
+proc region_of {x y} {
+  set column [expr {min(max(int(floor(($x - $::band_x0) / $::column_width)), 0), $::tree_columns - 1)}]
+  set row [expr {min(max(int(floor(($y - $::band_y0) / $::row_height)), 0), $::tree_rows - 1)}]
+  return [list $column $row]
+}
+puts [format "Band %.2f to %.2f um by %.2f to %.2f um, regions %.2f by %.2f um" \
+  [expr {$band_x0 / double($dbu)}] [expr {$band_x1 / double($dbu)}] \
+  [expr {$band_y0 / double($dbu)}] [expr {$band_y1 / double($dbu)}] \
+  [expr {$column_width / $dbu}] [expr {$row_height / $dbu}]]
+
 # Core clock sinks
 #
-# Every pin on the clk port net is a sink: registers, the macro clock
-# pins, the clock gates and the east_clk buffer. The sinks behind each
-# gate join the list with the gate's name, and a gate with few sinks goes
-# in as one item so that it is never cut.
+# Every pin on the clk port net is a sink, and so is every pin behind a
+# clock gate. The 38 east flops and the east_clk buffer form one group of
+# their own. Each sink goes to the region that holds it, grouped by its
+# gate; an empty gate name means an ungated sink.
 set port_net [[$block findBTerm clk] getNet]
 set east_clock_buffer [$block findInst u_east/u_east_clk_buf]
 set east_pins [list [$east_clock_buffer findITerm A]]
 foreach cell [get_cells {u_east/east_*}] {
   lappend east_pins [[sta::sta_to_db_inst $cell] findITerm CLK]
 }
-set items {}
 set gates {}
+set groups {}
 foreach iterm [$port_net getITerms] {
-  set inst [$iterm getInst]
   if {$iterm in $east_pins} continue
+  set inst [$iterm getInst]
   if {[[$inst getMaster] getName] eq $clock_gate_cell} {
     set gate [$inst getName]
     dict set gates $gate $inst
-    set gated [lsearch -all -inline -not [[[$inst findITerm GCLK] getNet] getITerms] [$inst findITerm GCLK]]
-    if {[llength $gated] <= $leaf_sinks} {
-      lassign [pin_centre $gated] x y
-      lappend items [list $x $y [llength $gated] unit [list $gate $gated]]
-    } else {
-      foreach pin $gated {
-        lassign [pin_centre [list $pin]] x y
-        lappend items [list $x $y 1 gated [list $gate $pin]]
-      }
+    foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$pin isOutputSignal]} continue
+      dict lappend groups [list {*}[region_of {*}[pin_centre [list $pin]]] $gate] $pin
     }
     continue
   }
-  lassign [pin_centre [list $iterm]] x y
-  set weight [expr {[[$inst getMaster] isBlock] ? $macro_sink_weight : 1}]
-  lappend items [list $x $y $weight sink $iterm]
+  dict lappend groups [list {*}[region_of {*}[pin_centre [list $iterm]]] {}] $iterm
 }
-lassign [pin_centre $east_pins] x y
-lappend items [list $x $y [llength $east_pins] east $east_pins]
+puts "Core clock: [llength [$port_net getITerms]] pins on the port net, [dict size $gates] clock gates"
 
-# Find the sink of each large gate nearest to the gate
+# Find each gate's sink nearest to the gate, whose copy the original serves
 set nearest_sink {}
-foreach item $items {
-  lassign $item x y weight kind payload
-  if {$kind ne "gated"} continue
-  lassign $payload gate pin
+dict for {key pins} $groups {
+  set gate [lindex $key 2]
+  if {$gate eq ""} continue
   lassign [cell_centre [dict get $gates $gate]] gate_x gate_y
-  set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-  if {![dict exists $nearest_sink $gate] || $distance < [dict get $nearest_distance $gate]} {
-    dict set nearest_sink $gate $pin
-    dict set nearest_distance $gate $distance
+  foreach pin $pins {
+    lassign [pin_centre [list $pin]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {![dict exists $nearest_sink $gate] || $distance < [dict get $nearest_distance $gate]} {
+      dict set nearest_sink $gate $pin
+      dict set nearest_distance $gate $distance
+    }
   }
 }
-puts "Core clock: [llength $items] items, [dict size $gates] clock gates"
 
-# Tap regions
-#
-# The sinks are cut into sink_groups groups of equal sink weight and each
-# group into regions_per_group regions, so that every tap region starts
-# with about the same load.
-set regions {}
-foreach group_items [split_items $items $sink_groups] {
-  lappend regions [split_items $group_items $regions_per_group]
-}
-
-# Leaves and gates of each tap region
-#
-# Ungated sinks get one leaf level below the tap. A large gate is cloned in
-# every region that holds its sinks, with at most clone_leaves leaves for
-# each copy. A small gate keeps its own sinks and takes its region's tap.
-set leaf_count 0
-set clone_count 0
-set gate_copies {}
-set levels {entry {} trunk {} tap {} gate {} leaf {}}
-# Place a leaf at the centre of its sinks
-proc make_leaf {master pins} {
-  set name clk_leaf_$::leaf_count
-  incr ::leaf_count
-  lassign [pin_centre $pins] x y
-  set leaf [place_cell $master $name $x $y]
+# Leaves, each at the centre of its sinks within the band. A macro clock
+# pin's leaf stands at the band edge and drives the wire out to the pin.
+set levels {entry {} h1 {} h2 {} h3 {} tap {} gate {} leaf {} pad {}}
+proc make_leaf {pins} {
+  set name clk_leaf_[llength [dict get $::levels leaf]]
+  set leaf [place_cell $::tree_buffer $name {*}[in_band {*}[pin_centre $pins]]]
   move_pins $pins [drive $leaf X ${name}_out]
   dict lappend ::levels leaf $leaf
   return $leaf
 }
-
-# Cluster sinks and give every cluster a leaf
 proc leaves_for {pins} {
-  set sink_items [lmap pin $pins {
-    lassign [pin_centre [list $pin]] x y
+  set items [lmap pin $pins {
     set weight [expr {[[[$pin getInst] getMaster] isBlock] ? $::macro_sink_weight : 1}]
-    list $x $y $weight sink $pin
+    list {*}[pin_centre [list $pin]] $weight sink $pin
   }]
   set leaves {}
-  foreach cluster [cluster_items $sink_items $::leaf_sinks [expr {$::leaf_span * $::dbu}]] {
-    lappend leaves [make_leaf $::leaf_buffer [lmap item $cluster {lindex $item 4}]]
+  foreach cluster [cluster_items $items $::leaf_sinks [expr {$::leaf_span * $::dbu}]] {
+    lappend leaves [make_leaf [lmap item $cluster {lindex $item 4}]]
   }
   return $leaves
 }
 
-set tap_count 0
-set tap_inputs {}
-foreach region_group $regions {
-  foreach region $region_group {
-    set tap_loads {}
-    set free {}
-    set behind {}
-    foreach item $region {
-      lassign $item x y weight kind payload
-      switch $kind {
-        sink {
-          lappend free $payload
-        }
-        east {
-          # East leaf: the 38 east flops and the east_clk buffer share one
-          # leaf, so that data and forwarded clock leave on the same edge
-          set east_leaf [place_cell $east_leaf_buffer clk_east_leaf \
-            {*}[pin_centre $payload]]
-          move_pins $payload [drive $east_leaf X clk_east_leaf_out]
-          dict lappend levels leaf $east_leaf
-          lappend tap_loads [$east_leaf findITerm A]
-        }
-        unit {
-          lassign $payload gate pins
-          set inst [dict get $gates $gate]
-          move_cell $inst {*}[pin_centre $pins]
-          foreach leaf [leaves_for $pins] {
-            [$leaf findITerm A] connect [[$inst findITerm GCLK] getNet]
-          }
-          dict lappend levels gate $inst
-          lappend tap_loads [$inst findITerm CLK]
-        }
-        gated {
-          lassign $payload gate pin
-          dict lappend behind $gate $pin
-        }
-      }
-    }
-    if {[llength $free]} {
-      foreach leaf [leaves_for $free] {
-        lappend tap_loads [$leaf findITerm A]
-      }
-    }
-
-    # Clone the large gates, one copy for every clone_leaves leaves. The
-    # original serves the copy that holds the sink nearest to it, so its
-    # enable wire stays short.
-    dict for {gate pins} $behind {
+# Gate copies
+#
+# Every group of at most gate_leaves leaves gets one sdlclkp_4 at the
+# centre of their inputs: its own gate's original or a copy of it, or for
+# ungated sinks a copy whose enable a tie cell holds high.
+set clone_count 0
+set open_count 0
+set gate_copies {}
+set region_gates {}
+proc open_gate {x y} {
+  set name clk_open_gate_$::open_count
+  incr ::open_count
+  set gate [place_cell $::clock_gate_cell $name $x $y]
+  set tie [place_cell $::tie_cell clk_open_tie_[expr {$::open_count - 1}] $x $y]
+  foreach {pin output} {GATE HI SCE LO} {
+    set net [odb::dbNet_create $::block ${name}_[string tolower $pin]]
+    [$tie findITerm $output] connect $net
+    [$gate findITerm $pin] connect $net
+  }
+  return $gate
+}
+dict for {key pins} $groups {
+  lassign $key column row gate
+  set leaves [leaves_for $pins]
+  foreach group [split_by_load [lmap leaf $leaves {$leaf findITerm A}] $gate_load $gate_leaves] {
+    lassign [in_band {*}[pin_centre $group]] x y
+    if {$gate eq ""} {
+      set inst [open_gate $x $y]
+      set output [drive $inst GCLK [$inst getName]_out]
+    } else {
       set original [dict get $gates $gate]
-      set leaves [leaves_for $pins]
-      set leaf_items [lmap leaf $leaves {list {*}[cell_centre $leaf] 1 leaf $leaf}]
-      set copies [expr {int(ceil(double([llength $leaves]) / $clone_leaves))}]
-      foreach group [split_items $leaf_items $copies] {
-        set group_leaves [lmap item $group {lindex $item 4}]
-        set inputs [lmap leaf $group_leaves {$leaf findITerm A}]
-        lassign [pin_centre $inputs] x y
-        set inst ""
-        foreach leaf $group_leaves {
-          foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-            if {$iterm eq [dict get $nearest_sink $gate]} {
-              set inst $original
-            }
+      set inst ""
+      foreach input $group {
+        foreach iterm [[[[$input getInst] findITerm X] getNet] getITerms] {
+          if {$iterm eq [dict get $nearest_sink $gate]} {
+            set inst $original
           }
         }
-        if {$inst eq $original} {
-          set output [[$inst findITerm GCLK] getNet]
-        } else {
-          set inst [place_cell $clock_gate_cell ${gate}_clone_$clone_count $x $y]
-          incr clone_count
-          foreach pin_name {GATE SCE} {
-            [$inst findITerm $pin_name] connect [[$original findITerm $pin_name] getNet]
-          }
-          set output [drive $inst GCLK [$inst getName]_gclk]
-        }
-        move_cell $inst $x $y
-        foreach iterm $inputs {
-          $iterm connect $output
-        }
-        dict lappend levels gate $inst
-        dict lappend gate_copies $gate $inst
-        lappend tap_loads [$inst findITerm CLK]
       }
+      if {$inst eq $original} {
+        set output [[$inst findITerm GCLK] getNet]
+        move_cell $inst $x $y
+      } else {
+        set inst [place_cell $clock_gate_cell ${gate}_clone_$clone_count $x $y]
+        incr clone_count
+        foreach pin_name {GATE SCE} {
+          [$inst findITerm $pin_name] connect [[$original findITerm $pin_name] getNet]
+        }
+        set output [drive $inst GCLK [$inst getName]_gclk]
+      }
+      dict lappend gate_copies $gate $inst
     }
-
-    # Place a tap at the centre of its loads, and split the loads among
-    # more taps until none carries more than tap_load pF
-    set weight 0
-    foreach item $region {
-      incr weight [lindex $item 2]
-    }
-    set groups [split_by_load $tap_loads $tap_load estimated_load]
-    foreach loads $groups {
-      set name clk_tap_$tap_count
-      incr tap_count
-      set tap [place_cell $trunk_buffer $name {*}[pin_centre $loads]]
-      move_pins $loads [drive $tap X ${name}_out]
-      dict lappend levels tap $tap
-      lappend tap_inputs [$tap findITerm A]
-      puts [format "Tap %-10s %3d loads, region sink weight %4d in %d taps" $name [llength $loads] $weight [llength $groups]]
-    }
+    move_pins $group $output
+    dict lappend levels gate $inst
+    dict lappend region_gates [list $column $row] [$inst findITerm CLK]
   }
 }
+
+# East group: one leaf for the east flops and the east_clk buffer
+lassign [pin_centre $east_pins] east_x east_y
+set east_leaf [place_cell $tree_buffer clk_east_leaf $east_x $east_y]
+move_pins $east_pins [drive $east_leaf X clk_east_leaf_out]
+dict lappend levels leaf $east_leaf
+set east_gate [open_gate $east_x $east_y]
+[$east_leaf findITerm A] connect [drive $east_gate GCLK [$east_gate getName]_out]
+dict lappend levels gate $east_gate
+dict lappend region_gates [region_of $east_x $east_y] [$east_gate findITerm CLK]
+puts "Gates: [llength [dict get $levels gate]] ($clone_count copies of [dict size $gate_copies] gates, $open_count always enabled), [llength [dict get $levels leaf]] leaves"
 
 # Enables of the gate copies
 #
 # Every copy shares its original's GATE and SCE nets, which then reach
-# across several tap regions. Each group of copies gets a buffer of its own
-# on both nets. The enable's own driver is left to the timing stage's
-# repair, which finds it overloaded by these buffers.
+# across several regions. Each group of copies gets a buffer of its own on
+# both nets. The enable's own driver is left to the timing stage's repair,
+# which finds it overloaded by these buffers.
 set enable_count 0
 dict for {gate copies} $gate_copies {
   if {[llength $copies] < 2} continue
@@ -376,60 +372,71 @@ dict for {gate copies} $gate_copies {
 }
 puts "Buffered the enables of the gate copies with $enable_count buffers"
 
-# Entry and trunk
+# Taps, at most tap_load pF each, at the centre of their gates
+set region_taps {}
+dict for {region loads} $region_gates {
+  set tap_groups [split_by_load $loads $tap_load [llength $loads]]
+  foreach group $tap_groups {
+    set name clk_tap_[llength [dict get $levels tap]]
+    set tap [place_cell $tree_buffer $name {*}[in_band {*}[pin_centre $group]]]
+    move_pins $group [drive $tap X ${name}_out]
+    dict lappend levels tap $tap
+    dict lappend region_taps $region [$tap findITerm A]
+  }
+  puts [format "Region %-4s %3d gates, %d taps" [join $region ,] [llength $loads] [llength $tap_groups]]
+}
+
+# H-tree
 #
-# The trunk starts at the top of the band below the north row's centre
-# gap, where the taps are nearest. Trunk buffers stand there side by
-# side, each with a net of its own that runs out to a group of taps. The
-# taps are split into groups until each trunk net carries at most
-# trunk_load pF, so a far tap shares its net with fewer others. Several
-# entry buffers on the port net share the trunk buffers' inputs in the
-# same way. Parallel buffers on one net would be lighter still, but the
-# timer of the repair stage stops on a net with several drivers when two
-# corners are loaded.
-set band_top [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
-    set band_top [expr {min($band_top, [[$inst getBBox] yMin])}]
+# Entry, H1, H2 and H3 are inverters, which at ss are about twice as fast
+# as a buffer of the same drive; their four inversions leave the clock true
+# at the taps. H3 inverters stand at the ends of H2, at the middle of their
+# quarter's column pair and in their row, one for every h3_taps taps of a
+# region. H2 inverters stand at the centres of the halves and H1 inverters
+# at the centre of the band. A branch with no sinks is left out.
+set centre_y [expr {($band_y0 + $band_y1) / 2.0}]
+set h2_inputs {}
+dict for {region taps} $region_taps {
+  lassign $region column row
+  set quarter [expr {$column / 2}]
+  set count [expr {int(ceil([llength $taps] / double($h3_taps)))}]
+  set index 0
+  foreach group [split_items [lmap tap $taps {list {*}[pin_centre [list $tap]] 1 pin $tap}] $count] {
+    set name clk_h3_${column}_${row}_$index
+    incr index
+    set buffer [place_cell $trunk_inverter $name [column_x [expr {2 * $quarter + 0.5}]] [row_y $row]]
+    move_pins [lmap item $group {lindex $item 4}] [drive $buffer Y ${name}_out]
+    dict lappend levels h3 $buffer
+    dict lappend h2_inputs $quarter [$buffer findITerm A]
   }
 }
+set h1_inputs {}
+dict for {quarter inputs} $h2_inputs {
+  set half [expr {$quarter / 2}]
+  set name clk_h2_$quarter
+  set buffer [place_cell $trunk_inverter $name [column_x [expr {4 * $half + 1.5}]] $centre_y]
+  move_pins $inputs [drive $buffer Y ${name}_out]
+  dict lappend levels h2 $buffer
+  dict lappend h1_inputs $half [$buffer findITerm A]
+}
+set spine_inputs {}
+dict for {half inputs} $h1_inputs {
+  set name clk_h1_$half
+  set buffer [place_cell $trunk_inverter $name [expr {($band_x0 + $band_x1) / 2.0}] $centre_y]
+  move_pins $inputs [drive $buffer Y ${name}_out]
+  dict lappend levels h1 $buffer
+  lappend spine_inputs [$buffer findITerm A]
+}
+
+# Entry beside the clk pin, driving the spine down the centre gap
 set pin_box [[$block findBTerm clk] getBBox]
-set trunk_x [$pin_box xCenter]
-set trunk_y [expr {$band_top - 10 * $dbu}]
-
-# Estimate the load of a trunk net from the trunk out to a group of pins
-proc trunk_load_of {iterms} {
-  lassign [pin_centre $iterms] x y
-  set reach [expr {abs($x - $::trunk_x) + abs($y - $::trunk_y)}]
-  return [expr {[estimated_load $iterms] + $reach / $::dbu * $::trunk_wire_cap}]
-}
-
-set trunk_inputs {}
-foreach taps [split_by_load $tap_inputs $trunk_load trunk_load_of] {
-  set name clk_trunk_[llength [dict get $levels trunk]]
-  set trunk [place_cell $trunk_buffer $name $trunk_x $trunk_y]
-  move_pins $taps [drive $trunk X ${name}_out]
-  lappend trunk_inputs [$trunk findITerm A]
-  dict lappend levels trunk $trunk
-  puts [format "Trunk %-14s %2d taps, about %.3f pF" $name [llength $taps] [trunk_load_of $taps]]
-}
-# Put the entries in the strip above the north row, next to the pin, so
-# that the port's driver sees a short net and the entries drive the wire
-# down the centre gap
-set entry_y [expr {[$core yMax] - 10 * $dbu}]
-set entry_count [expr {max(1, int(ceil(([llength $trunk_inputs] * $tap_pin_cap + 0.05) / $entry_buffer_load)))}]
-foreach group [split_items [lmap iterm $trunk_inputs {list {*}[pin_centre [list $iterm]] 1 pin $iterm}] $entry_count] {
-  set name clk_entry_[llength [dict get $levels entry]]
-  set entry [place_cell $trunk_buffer $name $trunk_x $entry_y]
-  [$entry findITerm A] connect $port_net
-  move_pins [lmap item $group {lindex $item 4}] [drive $entry X ${name}_out]
-  dict lappend levels entry $entry
-}
-puts "Entry: [llength [dict get $levels entry]] buffers on the clk port drive [llength $trunk_inputs] trunk buffers"
+set entry [place_cell $trunk_inverter clk_entry [$pin_box xCenter] [expr {[$core yMax] - 10 * $dbu}]]
+[$entry findITerm A] connect $port_net
+move_pins $spine_inputs [drive $entry Y clk_spine]
+dict lappend levels entry $entry
 dict for {level cells} $levels {
   puts [format "Level %-6s %4d cells" $level [llength $cells]]
 }
-puts "Cloned $clone_count gates"
 
 # Front-end and ring clocks
 #
@@ -440,7 +447,7 @@ foreach clock {fe_clk ring_clk} {
   set bterm [$block findBTerm $clock]
   set box [$bterm getBBox]
   set loads [[$bterm getNet] getITerms]
-  set entry [place_cell $trunk_buffer ${clock}_entry [$box xCenter] [$box yCenter]]
+  set entry [place_cell $tree_buffer ${clock}_entry [$box xCenter] [$box yCenter]]
   [$entry findITerm A] connect [$bterm getNet]
   set entry_net [drive $entry X ${clock}_entry_out]
   move_pins $loads $entry_net
@@ -466,13 +473,38 @@ foreach clock {fe_clk ring_clk} {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {500 450}
 
-# Find the latest rising arrival on a net of the tree
+# Find the latest arrival of the clock's rising edge on a net of the tree,
+# which is the falling edge on the nets after an odd number of inverters
 proc net_arrival {net} {
   set latest 0.0
   foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    set edge [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    set latest [expr {max($latest, $edge)}]
   }
   return $latest
+}
+
+# Find the worst slew on a net of the tree
+proc net_slew {net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+# Find the net that a cell's clock output drives, and its clock input pin
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  error "[$inst getName] drives no net"
+}
+proc input_pin {inst} {
+  set pin [$inst findITerm CLK]
+  return [expr {$pin eq "NULL" ? [$inst findITerm A] : $pin}]
 }
 
 # Print the cells from the clk port down to a leaf with their output arrivals
@@ -480,14 +512,12 @@ proc report_chain {leaf} {
   set steps {}
   set inst $leaf
   while {$inst ne "NULL"} {
-    set output [expr {[[$inst getMaster] getName] eq $::clock_gate_cell ? "GCLK" : "X"}]
-    set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
-    set net [[$inst findITerm $output] getNet]
-    set loads [expr {[$net getITermCount] - 1}]
+    set net [output_net $inst]
     set steps [linsert $steps 0 [format "%s (%s, %d loads) %.3f" [$inst getName] \
-      [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] $loads [net_arrival $net]]]
+      [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] \
+      [expr {[$net getITermCount] - 1}] [net_arrival $net]]]
     set driver "NULL"
-    foreach iterm [[[$inst findITerm $input] getNet] getITerms] {
+    foreach iterm [[[input_pin $inst] getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
         break
@@ -501,124 +531,186 @@ proc report_chain {leaf} {
 # Print the arrival range at the outputs of each level
 proc report_levels {} {
   dict for {level cells} $::levels {
-    set arrivals [lmap inst $cells {
-      net_arrival [[$inst findITerm [expr {$level eq "gate" ? "GCLK" : "X"}]] getNet]
-    }]
-    puts [format "Level %-6s outputs from %.3f to %.3f ns" $level \
+    if {![llength $cells]} continue
+    set arrivals [lmap inst $cells {net_arrival [output_net $inst]}]
+    puts [format "Level %-6s %4d cells, outputs from %.3f to %.3f ns" $level [llength $cells] \
       [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
   }
 }
 
-# Balance the leaves
-#
-# Every leaf's latency is measured at its sinks, and an early leaf gets a
-# chain of delay cells ahead of it that makes up the difference to the
-# latest leaf. Padding cannot speed up the latest leaf, so the trunk above
-# must already be balanced. A few passes settle the pads, since each pad
-# slows its leaf's input edge and lightens the net above it.
-# Take the pads out from ahead of a leaf
-proc remove_pads {leaf} {
-  set pads [dict get $::pads $leaf]
-  set input [[[lindex $pads 0] findITerm A] getNet]
-  [$leaf findITerm A] disconnect
-  foreach pad $pads {
-    set output [[$pad findITerm X] getNet]
-    odb::dbInst_destroy $pad
-    odb::dbNet_destroy $output
+# Find the latest leaf output behind a gate
+proc gate_latency {gate} {
+  set latest 0.0
+  foreach iterm [[output_net $gate] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set latest [expr {max($latest, [net_arrival [output_net [$iterm getInst]]])}]
   }
-  [$leaf findITerm A] connect $input
-  dict unset ::pads $leaf
+  return $latest
 }
 
-# Put a chain of pads ahead of a leaf
-proc insert_pads {leaf cells} {
-  set pads {}
-  foreach cell $cells {
-    set name clk_pad_$::pad_count
-    incr ::pad_count
-    set pad [place_cell $cell $name {*}[cell_centre $leaf]]
-    [$pad findITerm A] connect [[$leaf findITerm A] getNet]
-    move_pins [list [$leaf findITerm A]] [drive $pad X ${name}_out]
-    lappend pads $pad
+# Find the leaves below a cell of the tree
+proc leaves_below {inst} {
+  if {$inst in [dict get $::levels leaf]} {
+    return [list $inst]
   }
-  dict set ::pads $leaf $pads
+  set leaves {}
+  foreach iterm [[output_net $inst] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend leaves {*}[leaves_below [$iterm getInst]]
+    }
+  }
+  return $leaves
 }
-set pads {}
-set pad_count 0
-set pad_delays $clock_pad_chains
-for {set pass 1} {$pass <= $balance_passes} {incr pass} {
+
+# Size a level by delay
+#
+# Each cell of a level takes the slowest candidate that keeps the latest
+# leaf output below it within the latest of the whole tree at ss, and the
+# slew of its net within the limit, so that light branches slow down to
+# the heavy ones and the latest branch keeps the strongest cell.
+proc size_level {level candidates slew_limit} {
+  set cells [dict get $::levels $level]
+  set below {}
+  foreach inst $cells {
+    dict set below $inst [leaves_below $inst]
+  }
+  set arrivals {}
+  set slews {}
+  foreach master $candidates {
+    foreach inst $cells {
+      $inst swapMaster [$::db findMaster $master]
+    }
+    estimate_parasitics -placement
+    set leaf_arrivals {}
+    foreach leaf [dict get $::levels leaf] {
+      dict set leaf_arrivals $leaf [net_arrival [output_net $leaf]]
+    }
+    foreach inst $cells {
+      set latest 0.0
+      foreach leaf [dict get $below $inst] {
+        set latest [expr {max($latest, [dict get $leaf_arrivals $leaf])}]
+      }
+      dict set arrivals $inst $master $latest
+      dict set slews $inst $master [net_slew [output_net $inst]]
+    }
+  }
+  set strongest [lindex $candidates 0]
+  set target 0.0
+  foreach inst $cells {
+    set target [expr {max($target, [dict get $arrivals $inst $strongest])}]
+  }
+  set counts {}
+  foreach inst $cells {
+    set best $strongest
+    foreach master $candidates {
+      set arrival [dict get $arrivals $inst $master]
+      if {[dict get $slews $inst $master] <= $slew_limit && $arrival <= $target &&
+          $arrival > [dict get $arrivals $inst $best]} {
+        set best $master
+      }
+    }
+    $inst swapMaster [$::db findMaster $best]
+    dict incr counts [string map {sky130_fd_sc_hd__ {}} $best]
+  }
+  estimate_parasitics -placement
+  set outputs [lmap leaf [dict get $::levels leaf] {net_arrival [output_net $leaf]}]
+  puts [format "Sized %-5s to %.3f ns: leaf outputs from %.3f to %.3f ns, %s" $level $target \
+    [tcl::mathfunc::min {*}$outputs] [tcl::mathfunc::max {*}$outputs] $counts]
+}
+size_level h3 $h3_cells $clock_slew_limit
+size_level tap $tap_cells $clock_slew_limit
+
+# Trim the gates
+#
+# Every branch has the same stages, so what is left comes from loads and
+# wire lengths. Each gate's latest leaf is measured at ss, and a gate whose
+# leaves arrive more than trim_window before the latest gets the trim cell
+# ahead of its clock input that brings it nearest the middle of the window.
+# Trimming cannot speed up the latest gate. Later passes settle the cells,
+# since each lightens the tap net above it.
+proc remove_trim {gate} {
+  set trim [dict get $::trims $gate]
+  set input [[$trim findITerm A] getNet]
+  set output [[$trim findITerm X] getNet]
+  [input_pin $gate] disconnect
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $output
+  [input_pin $gate] connect $input
+  dict unset ::trims $gate
+}
+proc insert_trim {gate cell} {
+  set name clk_pad_[incr ::trim_count]
+  set trim [place_cell $cell $name {*}[cell_centre $gate]]
+  [$trim findITerm A] connect [[input_pin $gate] getNet]
+  move_pins [list [input_pin $gate]] [drive $trim X ${name}_out]
+  dict set ::trims $gate $trim
+}
+set trims {}
+set trim_count 0
+set trim_delays $trim_cells
+for {set pass 1} {$pass <= $trim_passes} {incr pass} {
   estimate_parasitics -placement
   set latencies {}
   set target 0.0
-  foreach leaf [dict get $levels leaf] {
-    set latency [net_arrival [[$leaf findITerm X] getNet]]
-    dict set latencies $leaf $latency
-    if {![dict exists $pads $leaf]} {
+  foreach gate [dict get $levels gate] {
+    set latency [gate_latency $gate]
+    dict set latencies $gate $latency
+    if {![dict exists $trims $gate]} {
       set target [expr {max($target, $latency)}]
     }
   }
   if {$pass == 1} {
     set histogram {}
-    dict for {leaf latency} $latencies {
-      dict incr histogram [expr {int($latency * 10)}]
+    dict for {gate latency} $latencies {
+      dict incr histogram [expr {int($latency * 20)}]
     }
     foreach bin [lsort -integer [dict keys $histogram]] {
-      puts [format "  %.1f ns: %d leaves" [expr {$bin / 10.0}] [dict get $histogram $bin]]
+      puts [format "  %.2f ns: %d gates" [expr {$bin / 20.0}] [dict get $histogram $bin]]
     }
-    puts "Latest leaf before balancing"
-    report_chain [lindex [lsort -real -decreasing -stride 2 -index 1 $latencies] 0]
   }
   set changes 0
-  foreach leaf [dict get $levels leaf] {
-    set shortfall [expr {$target - [dict get $latencies $leaf]}]
-    if {abs($shortfall) < $balance_tolerance} continue
-    set present {}
+  foreach gate [dict get $levels gate] {
+    set present ""
     set present_delay 0.0
-    if {[dict exists $pads $leaf]} {
-      set present [lmap pad [dict get $pads $leaf] {[$pad getMaster] getName}]
-      set present_delay [dict get $pad_delays $present]
+    if {[dict exists $trims $gate]} {
+      set present [[[dict get $trims $gate] getMaster] getName]
+      set present_delay [dict get $trim_delays $present]
     }
-    set wanted [expr {$present_delay + $shortfall}]
-    set best {}
-    set best_error [expr {abs($wanted)}]
-    dict for {cells delay} $pad_delays {
-      if {abs($wanted - $delay) < $best_error} {
-        set best $cells
-        set best_error [expr {abs($wanted - $delay)}]
+    set untrimmed [expr {[dict get $latencies $gate] - $present_delay}]
+    set best ""
+    if {$untrimmed < $target - $trim_window} {
+      set aim [expr {$target - $trim_window / 2.0}]
+      set best_error [expr {$aim - $untrimmed}]
+      dict for {cell delay} $trim_delays {
+        set arrival [expr {$untrimmed + $delay}]
+        if {$arrival <= $target && abs($aim - $arrival) < $best_error} {
+          set best $cell
+          set best_error [expr {abs($aim - $arrival)}]
+        }
       }
     }
     if {$best eq $present} continue
-    if {[llength $present]} {
-      remove_pads $leaf
+    if {$present ne ""} {
+      remove_trim $gate
     }
-    if {[llength $best]} {
-      insert_pads $leaf $best
+    if {$best ne ""} {
+      insert_trim $gate $best
     }
     incr changes
   }
-  puts [format "Balance pass %d: latest unpadded leaf %.3f ns, %d padded leaves, %d changed" \
-    $pass $target [dict size $pads] $changes]
+  puts [format "Trim pass %d: latest untrimmed gate %.3f ns, %d trimmed gates, %d changed" \
+    $pass $target [dict size $trims] $changes]
   if {!$changes} break
-
-  # Take each pad chain's delay as placed for the next pass
-  if {[dict size $pads]} {
-    estimate_parasitics -placement
-    set sums {}
-    dict for {leaf chain} $pads {
-      set delay [expr {[net_arrival [[[lindex $chain end] findITerm X] getNet]] -
-        [net_arrival [[[lindex $chain 0] findITerm A] getNet]]}]
-      dict lappend sums [lmap pad $chain {[$pad getMaster] getName}] $delay
-    }
-    dict for {cells delays} $sums {
-      dict set pad_delays $cells [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
-    }
-  }
 }
-dict set levels pad [concat {*}[dict values $pads]]
+dict set levels pad [dict values $trims]
+
+# Size the gates and then the leaves, as the finer steps
+size_level gate $gate_cells $clock_slew_limit
+size_level leaf $leaf_cells $sink_slew_limit
 estimate_parasitics -placement
 report_levels
 set ranked [lsort -real -index 1 [lmap leaf [dict get $levels leaf] {
-  list $leaf [net_arrival [[$leaf findITerm X] getNet]]
+  list $leaf [net_arrival [output_net $leaf]]
 }]]
 puts "Earliest leaf"
 report_chain [lindex $ranked 0 0]
@@ -628,7 +720,7 @@ report_chain [lindex $ranked end 0]
 # East leaf and matched delay
 source flow/east.tcl
 
-# Legalize the pads and the matched delay
+# Legalize the trim cells and the matched delay
 detailed_placement -max_displacement {500 450}
 check_placement -verbose
 global_connect

@@ -54,51 +54,63 @@ set place_plan {
 # Port flops: distance from the core edge, clear of the tap cells
 set port_flop_inset 5.0
 
-# Clock trees: core entry and trunk buffers, each trunk net at most
-# trunk_load pF (met3 at trunk_wire_cap pF/um), taps of at most tap_load
-# pF, entries of at most entry_buffer_load pF (inputs at tap_pin_cap pF)
-set trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set sink_groups 16
-set regions_per_group 3
-set trunk_wire_cap 0.000215
-set trunk_load 0.25
-set tap_load 0.2
-set tap_pin_cap 0.0075
-set entry_buffer_load 0.1
+# Core clock tree: an inverter H-tree over the band in tree_columns by
+# tree_rows regions, then taps, gate copies and leaves. Loads in pF are
+# estimated from the pins' capacitance and a star of wires (tree_wire_cap
+# pF/um).
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set tree_buffer sky130_fd_sc_hd__clkbuf_16
+set tree_columns 8
+set tree_rows 2
+set tree_wire_cap 0.000215
+set buffer_pin_cap 0.0075
+set inverter_pin_cap 0.0383
+set gate_pin_cap 0.004
+set sink_pin_cap 0.0018
+set macro_pin_cap 0.0069
+set tap_load 0.20
+set h3_taps 12
 
-# Core leaves: sinks per leaf (a macro pin counts as four flops), span in
-# um, and leaves per clock gate copy
-set leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# Cells that each level may take when it is sized by delay, the strongest
+# first, and the slew limits at ss on nets inside the tree and on nets to
+# clock pins. Nets inside the tree are built to 80% of the constraints'
+# 0.40 ns, so that routed parasitics stay within it.
+set h3_cells {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+set tap_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+set gate_cells {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+set leaf_cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_slew_limit 0.32
+set sink_slew_limit 0.18
+
+# Gate copies: at most gate_leaves leaves and gate_load pF each
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set tie_cell sky130_fd_sc_hd__conb_1
+set gate_leaves 3
+set gate_load 0.04
+
+# Leaves: sinks per leaf (a macro pin counts as four flops) and span in um
 set leaf_sinks 20
 set leaf_span 200
 set macro_sink_weight 4
-set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clone_leaves 2
 
 # Enable buffers of the gate copies: copies for each buffer
 set enable_buffer sky130_fd_sc_hd__buf_4
 set enable_fanout 6
 
-# Leaf balancing: chains of delay cells ahead of a leaf, with their delay
-# in ns at ss
-set clock_pad_chains {
-  sky130_fd_sc_hd__clkbuf_2 0.30
-  sky130_fd_sc_hd__clkdlybuf4s18_2 0.45
-  sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
-  {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2} 0.82
-  sky130_fd_sc_hd__clkdlybuf4s50_2 0.98
-  {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s50_2} 1.20
+# Trim cells ahead of early gates, with their delay in ns at ss, and the
+# window below the latest gate that needs none
+set trim_cells {
+  sky130_fd_sc_hd__clkbuf_2 0.28
+  sky130_fd_sc_hd__clkdlybuf4s15_2 0.45
 }
-set balance_passes 4
-set balance_tolerance 0.05
+set trim_window 0.27
+set trim_passes 3
 
 # Front-end and ring trees from the tree builder
 set leaf_root_buffer sky130_fd_sc_hd__clkbuf_16
 set tree_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
-# East leaf with its matched delay candidates; a braced entry is a chain of
-# cells in series
-set east_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+# East matched delay candidates; a braced entry is a chain of cells in series
 set east_delay_cells {
   sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkdlybuf4s15_1
