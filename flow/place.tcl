@@ -121,14 +121,15 @@ check_constrained
 # Buffer the ports
 source flow/ports.tcl
 
-# Buffer every macro input on the far edge or a side edge beside its pin,
-# in the repeater rows, so that the wire through the gap ends at a buffer
-# and not at the macro's small gate. Clock pins are left to the tree.
+# Buffer every macro input beside its pin, so that no long wire ends at
+# the macro's own gate and the slew at the pin stays within its limit.
+# Pins on the far and side edges get their buffer in the repeater rows,
+# and the port 1 pins on the near edge get it at the edge of the band.
+# Clock pins are left to the tree.
 set buffered 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  set north_row [string match u_snap_* [$inst getName]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -148,12 +149,10 @@ foreach inst [$block getInsts] {
       set x [expr {[$box xMin] / double($dbu) - $step}]
     } elseif {[$pin xMax] >= [$box xMax]} {
       set x [expr {[$box xMax] / double($dbu) + $step}]
-    } elseif {$north_row && [$pin yMax] >= [$box yMax]} {
+    } elseif {[$pin yMax] >= [$box yMax]} {
       set y [expr {[$box yMax] / double($dbu) + $step}]
-    } elseif {!$north_row && [$pin yMin] <= [$box yMin]} {
-      set y [expr {[$box yMin] / double($dbu) - $step}]
     } else {
-      continue
+      set y [expr {[$box yMin] / double($dbu) - $step}]
     }
     insert_buffer -buffer_cell $macro_input_buffer -load_pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] \
       -location [list $x $y] -buffer_name macro_input_buffer -net_name macro_input
