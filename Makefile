@@ -216,6 +216,13 @@ runs/route.png: $(FLOW_DIR)/final.odb scripts/layout_picture.py
 route-picture: runs/route.png
 .PHONY: route-picture
 
+# Picture of the core clock tree over the floorplan
+runs/clock_tree.png: $(FLOW_DIR)/final.odb scripts/tree_picture.tcl scripts/tree_picture.py
+	TREE_DATABASE=$< TREE_TEXT=$(FLOW_DIR)/clock_tree.txt $(OPENROAD) scripts/tree_picture.tcl
+	$${PYTHON_EXE:-python3} scripts/tree_picture.py $(FLOW_DIR)/clock_tree.txt $@
+tree-picture: runs/clock_tree.png
+.PHONY: tree-picture
+
 include flow/checks.mk
 
 clean:
