@@ -1,33 +1,43 @@
 #!/usr/bin/env bash
-# Clock and lane report at every corner
+# Clock and lane reports at every corner
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=build/checks/clock
+script=scripts/clock_report.tcl
+title="CLOCK REPORT"
+build=""
 threads=2
 spef_dir=""
+extract=0
 corners=()
 database=""
+sink_slew=0.30
+trunk_slew=0.40
 
 usage() {
-  echo "usage: $0 [--corner NAME]... [--spef-dir DIR] [--threads N] [--build DIR] DATABASE.odb"
+  echo "usage: $0 [--lanes] (--spef-dir DIR | --extract) [--corner NAME]... [--sink-slew NS]"
+  echo "       [--trunk-slew NS] [--threads N] [--build DIR] DATABASE.odb"
   echo "       corners default to ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; DIR holds CORNER.spef"
   exit 2
 }
 
 fail() {
-  echo "clock report: $*"
-  echo "CLOCK REPORT FAIL: $*"
+  echo "$title: $*"
+  echo "$title FAIL: $*"
   exit 1
 }
 
 # read options
 while [ $# -gt 0 ]; do
   case "$1" in
-    --corner) corners+=("$2"); shift 2 ;;
+    --lanes) script=scripts/lane_skew.tcl; title="LANE SKEW"; shift ;;
     --spef-dir) spef_dir=$2; shift 2 ;;
+    --extract) extract=1; shift ;;
+    --corner) corners+=("$2"); shift 2 ;;
+    --sink-slew) sink_slew=$2; shift 2 ;;
+    --trunk-slew) trunk_slew=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     -*) usage ;;
@@ -36,7 +46,16 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$database" ] || usage
 [ ${#corners[@]} -gt 0 ] || corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
+if [ -z "$build" ]; then
+  build=build/checks/clock
+  [ "$script" = scripts/clock_report.tcl ] || build=build/checks/lanes
+fi
 
+# Judge routed wires only: sign-off's SPEF or a fresh extraction
+if [ "$extract" = 1 ] && [ -n "$spef_dir" ]; then
+  usage
+fi
+[ "$extract" = 1 ] || [ -n "$spef_dir" ] || fail "give --spef-dir or --extract, placement estimates are not judged"
 command -v openroad > /dev/null || fail "openroad not found"
 [ -f "$database" ] || fail "missing database $database"
 mkdir -p "$build"
@@ -44,30 +63,29 @@ mkdir -p "$build"
 # run one session for each corner
 misses=()
 for corner in "${corners[@]}"; do
-  spef=""
-  if [ -n "$spef_dir" ]; then
-    spef=$spef_dir/$corner.spef
-  fi
+  parasitics=extract
+  [ "$extract" = 1 ] || parasitics=$spef_dir/$corner.spef
   log=$build/$corner.log
-  echo "clock report: $corner, log in $log"
+  echo "${title,,}: $corner, log in $log"
   status=0
-  CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_SPEF=$spef \
-    timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit scripts/clock_report.tcl \
+  CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_PARASITICS=$parasitics CLOCK_BUILD=$build \
+    CLOCK_SINK_SLEW=$sink_slew CLOCK_TRUNK_SLEW=$trunk_slew \
+    timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit "$script" \
     > "$log" 2>&1 || status=$?
-  grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
+  grep -v "^\[INFO\|^\[WARNING ORD-\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
   verdict=$(tail -n 1 "$log")
-  if [ "$status" = 0 ] && [ "$verdict" = "CLOCK REPORT PASS" ]; then
+  if [ "$status" = 0 ] && [ "$verdict" = "$title PASS" ]; then
     continue
   fi
   case "$verdict" in
-    "CLOCK REPORT FAIL: "*) misses+=("$corner: ${verdict#CLOCK REPORT FAIL: }") ;;
+    "$title FAIL: "*) misses+=("$corner: ${verdict#"$title FAIL: "}") ;;
     *) misses+=("$corner: session ended with status $status and no verdict") ;;
   esac
 done
 
 if [ ${#misses[@]} -gt 0 ]; then
   joined=$(printf '%s; ' "${misses[@]}")
-  echo "CLOCK REPORT FAIL: ${joined%; }"
+  echo "$title FAIL: ${joined%; }"
   exit 1
 fi
-echo "CLOCK REPORT PASS"
+echo "$title PASS"

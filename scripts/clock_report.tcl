@@ -1,4 +1,4 @@
-# Helena-CHN clock and lane report
+# Helena-CHN clock report
 
 set failures {}
 
@@ -7,372 +7,307 @@ proc miss {text} {
   puts "  MISS  $text"
 }
 
-# Read a time property, and stop on a pin that no path reaches
-proc arrival {pin property} {
-  set value [get_property $pin $property]
+# Read a time property, and stop on a pin that no clock reaches
+proc arrival {pin side {edge rise}} {
+  set value [get_property $pin arrival_${side}_$edge]
   if {![string is double -strict $value] || abs($value) > 1000.0} {
-    error "no $property at [get_full_name $pin] (read '$value')"
+    error "no $side arrival at [get_full_name $pin] (read '$value')"
   }
   return $value
 }
 
-# Figures are arrivals with the SDC's derates, counted from the clock edge at
-# the port. Clock pins are read on the rising edge, on which the registers and
-# the SRAM's inputs sample, and an ideal clock arrives at 0.
-proc clock_arrival {pin side} {
-  if {!$::propagated} {
-    return 0.0
-  }
-  return [arrival $pin arrival_${side}_rise]
+proc short_name {master} {
+  string map {sky130_fd_sc_hd__ {}} $master
 }
 
-proc data_arrival {pin side} {
-  set rise [arrival $pin arrival_${side}_rise]
-  set fall [arrival $pin arrival_${side}_fall]
-  return [tcl::mathfunc::$side $rise $fall]
+proc range_text {values format} {
+  set values [lsort -real $values]
+  set low [format $format [lindex $values 0]]
+  set high [format $format [lindex $values end]]
+  if {$low eq $high} {
+    return $low
+  }
+  return "$low-$high"
 }
 
-# Print the late insertion over some clock pins, counted from the clock pin,
-# and return its range. The arrival at the port's loads comes from the SDC's
-# driver ahead of the pin, so it is taken off.
-proc insertion {label pins entry} {
-  set ranked {}
-  foreach pin $pins {
-    lappend ranked [list [expr {[clock_arrival $pin max] - $entry}] [get_full_name $pin]]
+proc count_text {names} {
+  set counts {}
+  foreach name $names {
+    dict incr counts $name
   }
-  set ranked [lsort -real -index 0 $ranked]
-  lassign [lindex $ranked 0] low first
-  lassign [lindex $ranked end] high last
-  puts [format "  %-9s %5d pins, insertion %.3f to %.3f ns, skew %.3f ns" \
-    $label [llength $pins] $low $high [expr {$high - $low}]]
-  puts "            earliest $first"
-  puts "            latest   $last"
-  return [list $low $high]
+  join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
+    set text "$name x$count"
+  }] {, }
 }
 
-proc bus {name width} {
-  set ports {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend ports "$name\[$bit\]"
+# Find the timer's net on a pin. A port's pin has none of its own.
+proc pin_net {pin} {
+  if {[$pin is_top_level_port]} {
+    return [get_nets [[db_net $pin] getName]]
   }
-  return $ports
+  get_nets -of_objects $pin
 }
 
-# Stop with a failure line on any error
-if {[catch {
-
-  # Read the inputs
-  set usage "usage: CLOCK_DATABASE=DB.odb CLOCK_CORNER=ss_100C_1v60|tt_025C_1v80|ff_n40C_1v95\
-    \[CLOCK_SPEF=FILE.spef\] openroad -exit scripts/clock_report.tcl"
-  foreach variable {CLOCK_DATABASE CLOCK_CORNER PDK_ROOT FLOW_HOME} {
-    if {![info exists ::env($variable)] || $::env($variable) eq ""} {
-      puts $usage
-      error "$variable is not set"
-    }
-  }
-  set database $::env(CLOCK_DATABASE)
-  set corner $::env(CLOCK_CORNER)
-  set spef ""
-  if {[info exists ::env(CLOCK_SPEF)]} {
-    set spef $::env(CLOCK_SPEF)
-  }
-  set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-  set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-  foreach file [concat $cell_lib $sram_lib $database $spef] {
-    if {![file isfile $file]} {
-      error "missing $file"
-    }
-  }
-  puts "Clock report for $database at $corner"
-
-  # Load one corner only, so no view mixes corners
-  puts "Reading $cell_lib"
-  read_liberty $cell_lib
-  puts "Reading $sram_lib at $corner too: the SRAM has a typical view only, so its figures are estimates"
-  read_liberty $sram_lib
-  read_db $database
-
-  # Find the macro clock pins by their masters
-  set macro_pins {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      if {![$master isBlock]} continue
-      foreach cell [get_cells -quiet -hierarchical -filter "ref_name == [$master getName]" *] {
-        foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
-          lappend macro_pins [get_full_name $pin]
-        }
-      }
-    }
-  }
-  puts "Found [llength $macro_pins] macro clock pins"
-  if {![llength $macro_pins]} {
-    error "no macro clock pin found"
-  }
-
-  # Look for a built tree: without one, the clock port's own net drives sinks
-  set sink_names {}
-  foreach pin [all_registers -clock_pins] {
-    dict set sink_names [get_full_name $pin] 1
-  }
-  foreach pin $macro_pins {
-    dict set sink_names $pin 1
-  }
-  set block [ord::get_db_block]
-  set treeless {}
-  set port_nets {}
-  foreach port {clk fe_clk ring_clk} {
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL"} {
-      error "clock port $port is missing"
-    }
-    set net [$bterm getNet]
-    if {$net eq "NULL"} {
-      error "clock port $port is not connected"
-    }
-    dict set port_nets $port [$net getName]
-    set direct 0
-    foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]]] {
-      if {[dict exists $sink_names [get_full_name $pin]]} {
-        incr direct
-      }
-    }
-    if {$direct} {
-      puts "  $port drives $direct sinks straight from its port net: no clock tree"
-      lappend treeless $port
-    } else {
-      puts "  $port drives no sink straight from its port net"
-    }
-  }
-  set propagated [expr {![llength $treeless]}]
-
-  # Read the functional constraints, with the tree built so that port
-  # budgets count from the registers' mean clock arrival
-  if {$propagated} {
-    set ::clock_tree_built 1
-  }
-  set sdc constraints/helena_chn.func.sdc
-  utl::teeStringBegin
-  set sdc_failed [catch {read_sdc $sdc} sdc_message]
-  set sdc_log [utl::teeStringEnd]
-  if {$sdc_failed} {
-    error "reading $sdc failed: $sdc_message"
-  }
-  set sdc_warnings [regexp -all -inline -line {^.*\[WARNING STA-[0-9]+\].*$} $sdc_log]
-  if {[llength $sdc_warnings]} {
-    error "reading $sdc gave [llength $sdc_warnings] warning(s): [lindex $sdc_warnings 0]"
-  }
-  puts "Read $sdc with no warning"
-  if {$propagated} {
-    set_propagated_clock [all_clocks]
-    puts "Clocks are propagated"
-  } else {
-    puts "Clocks stay ideal, so every clock arrival below reads 0"
-    miss "no clock tree under [join $treeless {, }], insertion is ideal"
-  }
-
-  # Time the west lanes from the pins themselves
-  set west_names [concat [bus fe_i 10] [bus fe_q 10] fe_frame]
-  set west_ports [get_ports -quiet $west_names]
-  if {[llength $west_ports] != [llength $west_names]} {
-    error "found [llength $west_ports] of the [llength $west_names] west lane ports"
-  }
-  set_input_delay 0.0 -clock fe_clk $west_ports
-
-  # Load parasitics after the SDC, so that its loads count, and after the
-  # clocks are propagated, since estimate_parasitics skips ideal clock nets
-  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-  if {$spef ne ""} {
-    puts "Reading parasitics from $spef"
-    read_spef $spef
-  } else {
-    puts "No SPEF given: parasitics are estimated from placement"
-    estimate_parasitics -placement
-  }
-
-  # Stop on a clock net without parasitics, whose wires would count as zero
-  utl::redirectStringBegin
-  report_parasitic_annotation -report_unannotated
-  set annotation [utl::redirectStringEnd]
-  if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> bare_count]} {
-    error "report_parasitic_annotation gave no count"
-  }
-  set bare {}
-  foreach line [split $annotation \n] {
-    set name [string map {\\ {}} [string trim $line]]
-    if {$name ne "" && ![string match "Found *" $name]} {
-      dict set bare $name 1
-    }
-  }
-  if {$propagated} {
-    set drivers 0
-    set unannotated {}
-    foreach net [sta::find_all_clk_nets] {
-      set names {}
-      foreach bterm [$net getBTerms] {
-        lappend names [$bterm getName]
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        }
-      }
-      foreach name $names {
-        incr drivers
-        if {[dict exists $bare [string map {\\ {}} $name]]} {
-          lappend unannotated $name
-        }
-      }
-    }
-    if {[llength $unannotated]} {
-      error "[llength $unannotated] of $drivers clock net drivers have no parasitics, first [lindex $unannotated 0]"
-    }
-    puts "Parasitics on every one of $drivers clock net drivers ($bare_count drivers elsewhere have none)"
-  }
-
-  # Measure each tree over registers and macros
-  set limits {clk {0.7 3.5} fe_clk {0.5 3.0} ring_clk {}}
+# Walk one tree from its port through buffers, inverters and clock gates.
+# Every driver pin becomes a node with its depth and children; a register
+# or macro clock pin, an output port or a cell with its output open (a
+# dummy load that balances a net) ends a branch.
+proc walk_tree {port_name} {
+  set root [sta::get_port_pin [get_ports $port_name]]
+  set nodes [dict create [get_full_name $root] [dict create pin $root depth 0 children {} inverted 0]]
+  set queue [list [get_full_name $root]]
   set sinks {}
-  set macro_names {}
-  foreach pin $macro_pins {
-    dict set macro_names $pin 1
+  set ports {}
+  set dummies {}
+  while {[llength $queue]} {
+    set queue [lassign $queue driver]
+    set node [dict get $nodes $driver]
+    set net [pin_net [dict get $node pin]]
+    set children {}
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $pin]
+      set cell [get_cells -of_objects $pin]
+      set lib_cell [get_lib_cells -of_objects $cell]
+      if {[string match *__diode_* [get_property $lib_cell name]]} {
+        continue
+      }
+      if {[dict exists $::sink_names $name]} {
+        lappend children $name
+        dict set sinks $name [dict create pin $pin depth [dict get $node depth] parent $driver]
+        continue
+      }
+      set inverter [get_property $lib_cell is_inverter]
+      if {!$inverter && ![get_property $lib_cell is_buffer] && ![get_property $pin is_clock]} {
+        error "$name loads the $port_name tree as data"
+      }
+      set outputs [get_pins -of_objects $cell -filter "direction == output"]
+      if {[llength $outputs] != 1} {
+        error "[get_full_name $cell] in the $port_name tree has [llength $outputs] outputs"
+      }
+      set output [lindex $outputs 0]
+      if {[$output net] eq "NULL"} {
+        lappend dummies [get_full_name $cell]
+        continue
+      }
+      dict set nodes [get_full_name $output] [dict create pin $output input $pin \
+        cell [get_full_name $cell] master [short_name [get_property $lib_cell name]] \
+        depth [expr {[dict get $node depth] + 1}] children {} inverter $inverter \
+        inverted [expr {[dict get $node inverted] ^ $inverter}]]
+      lappend children [get_full_name $output]
+      lappend queue [get_full_name $output]
+    }
+    foreach bterm [[db_net [dict get $node pin]] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend ports [$bterm getName]
+      }
+    }
+    dict set nodes $driver children $children
   }
+  list $nodes $sinks $ports $dummies
+}
+
+# Find the input pin of a child in the tree
+proc load_pin {nodes sinks child} {
+  if {[dict exists $sinks $child]} {
+    return [dict get $sinks $child pin]
+  }
+  dict get $nodes $child input
+}
+
+# Find the worst pair of sinks with OCV: the latest late arrival against the
+# earliest early one, less the credit for their common path. Their paths part
+# at the driver pin that they share last, so each node takes the best pair
+# from two different children, less the late minus early arrival at itself.
+proc ocv_skew {nodes sinks} {
+  set latest {}
+  set earliest {}
+  dict for {name sink} $sinks {
+    set pin [dict get $sink pin]
+    dict set latest $name [list [arrival $pin max] $name]
+    dict set earliest $name [list [arrival $pin min] $name]
+  }
+  set worst [list -1e9 {} {} 0.0 {}]
+  foreach driver [lreverse [dict keys $nodes]] {
+    set node [dict get $nodes $driver]
+    set children [lmap child [dict get $node children] {
+      if {![dict exists $latest $child]} continue
+      set child
+    }]
+    if {![llength $children]} continue
+    set lates [lsort -real -decreasing -index 0 [lmap child $children {
+      concat [dict get $latest $child] $child
+    }]]
+    set earlies [lsort -real -index 0 [lmap child $children {
+      concat [dict get $earliest $child] $child
+    }]]
+    dict set latest $driver [lrange [lindex $lates 0] 0 1]
+    dict set earliest $driver [lrange [lindex $earlies 0] 0 1]
+    if {[llength $children] < 2} continue
+    set edge [expr {[dict get $node inverted] ? "fall" : "rise"}]
+    set pin [dict get $node pin]
+    set credit [expr {[arrival $pin max $edge] - [arrival $pin min $edge]}]
+    foreach late [lrange $lates 0 1] {
+      foreach early [lrange $earlies 0 1] {
+        if {[lindex $late 2] eq [lindex $early 2]} continue
+        set skew [expr {[lindex $late 0] - [lindex $early 0] - $credit}]
+        if {$skew > [lindex $worst 0]} {
+          set worst [list $skew [lindex $late 1] [lindex $early 1] $credit $driver]
+        }
+      }
+    }
+  }
+  return $worst
+}
+
+if {[catch {
+  source scripts/clock_session.tcl
+
+  # Read the limits on clock net transitions
+  foreach variable {CLOCK_SINK_SLEW CLOCK_TRUNK_SLEW} {
+    if {![info exists ::env($variable)] || ![string is double -strict $::env($variable)]} {
+      error "$variable is not set to a transition in ns"
+    }
+  }
+  set sink_slew_limit $::env(CLOCK_SINK_SLEW)
+  set trunk_slew_limit $::env(CLOCK_TRUNK_SLEW)
+
+  # Report each tree
+  set limits {clk {0.7 3.5} fe_clk {0.5 3.0} ring_clk {}}
+  set delay_masters {clkdlybuf4s* dlygate* dlymetal*}
   dict for {clock limit} $limits {
-    puts "Clock $clock"
-    if {![llength [get_clocks -quiet $clock]]} {
-      error "clock $clock is not defined"
-    }
+    lassign [walk_tree $clock] nodes sinks ports dummies
     set entry 0.0
-    foreach pin [get_pins -of_objects [get_nets [dict get $port_nets $clock]]] {
-      set entry [expr {max($entry, [clock_arrival $pin max])}]
+    foreach child [dict get $nodes [lindex [dict keys $nodes] 0] children] {
+      set pin [load_pin $nodes $sinks $child]
+      set entry [expr {max($entry, [arrival $pin max])}]
     }
-    puts [format "  entry     %.3f ns at the loads of the %s port, from the SDC's buf_4 driver, not counted below" \
-      $entry $clock]
-    set registers {}
-    set macros {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-      dict set sinks $clock [get_full_name $pin] 1
-      if {[dict exists $macro_names [get_full_name $pin]]} {
-        lappend macros $pin
-      } else {
-        lappend registers $pin
+    puts ""
+    puts [format "Clock %s: %d sinks, %.3f ns late at the port net's loads from the SDC's buf_4 driver, not counted" \
+      $clock [dict size $sinks] $entry]
+    if {![dict size $sinks]} {
+      error "$clock reaches no sink"
+    }
+
+    # Tabulate the levels
+    set levels {}
+    dict for {driver node} $nodes {
+      if {[dict get $node depth] == 0} continue
+      set pin [dict get $node pin]
+      set edge [expr {[dict get $node inverted] ? "fall" : "rise"}]
+      set input_edge [expr {[dict get $node inverted] ^ [dict get $node inverter] ? "fall" : "rise"}]
+      set load [sta::capacitance_sta_ui [[pin_net $pin] capacitance [sta::cmd_scene] max]]
+      dict lappend levels [dict get $node depth] [list [dict get $node master] $load \
+        [get_property $pin slew_max] \
+        [expr {[arrival $pin max $edge] - [arrival [dict get $node input] max $input_edge]}]]
+    }
+    puts [format "  %-5s %5s  %-12s %-12s %-12s  %s" level cells "load pF" "slew ns" "delay ns" types]
+    foreach depth [lsort -integer [dict keys $levels]] {
+      set cells [dict get $levels $depth]
+      puts [format "  %-5d %5d  %-12s %-12s %-12s  %s" $depth [llength $cells] \
+        [range_text [lmap cell $cells {lindex $cell 1}] %.3f] \
+        [range_text [lmap cell $cells {lindex $cell 2}] %.3f] \
+        [range_text [lmap cell $cells {lindex $cell 3}] %.3f] \
+        [count_text [lmap cell $cells {lindex $cell 0}]]]
+    }
+    set sink_depths [lmap {name sink} $sinks {dict get $sink depth}]
+    puts [format "  sinks at levels %s, delays late with the SDC's derate" [range_text $sink_depths %d]]
+    if {[llength $ports]} {
+      puts "  the tree also drives the port(s) [join $ports {, }]"
+    }
+    if {[llength $dummies]} {
+      puts "  [llength $dummies] dummy load(s) with open outputs, first [lindex $dummies 0]"
+    }
+
+    # Count the delay cells
+    set pads {}
+    dict for {driver node} $nodes {
+      if {[dict get $node depth] == 0} continue
+      set padding [string match clk_pad_* [dict get $node cell]]
+      foreach pattern $delay_masters {
+        if {[string match $pattern [dict get $node master]]} {
+          set padding 1
+        }
+      }
+      if {$padding} {
+        lappend pads [dict get $node master]
       }
     }
-    foreach pin [all_registers -fall_clock $clock -clock_pins] {
-      if {![dict exists $macro_names [get_full_name $pin]]} {
-        error "[get_full_name $pin] samples on the falling edge of $clock"
-      }
-    }
-    if {![llength $registers]} {
-      error "$clock reaches no register"
-    }
-    insertion registers $registers $entry
-    if {[llength $macros]} {
-      insertion macros $macros $entry
-    } else {
-      puts "  macros    none"
-    }
-    if {$clock eq "clk" && [llength $macros] != [llength $macro_pins]} {
-      error "clk reaches [llength $macros] of the [llength $macro_pins] macro clock pins"
-    }
-    lassign [insertion all [concat $registers $macros] $entry] low high
+    puts [format "  delay cells %d%s" [llength $pads] \
+      [expr {[llength $pads] ? " ([count_text $pads])" : ""}]]
+
+    # Read insertion and skew, nominal and with OCV
+    set late_arrivals [lsort -real -index 0 [lmap {name sink} $sinks {
+      list [arrival [dict get $sink pin] max] $name
+    }]]
+    lassign [lindex $late_arrivals 0] first_late first_name
+    lassign [lindex $late_arrivals end] last_late last_name
+    set nominal_skew [expr {$last_late - $first_late}]
+    puts [format "  insertion   %.3f to %.3f ns late from the pin" \
+      [expr {$first_late - $entry}] [expr {$last_late - $entry}]]
+    puts [format "  skew        %.3f ns nominal, latest late minus earliest late" $nominal_skew]
+    puts "              latest   $last_name"
+    puts "              earliest $first_name"
+    lassign [ocv_skew $nodes $sinks] skew late_name early_name credit split
+    puts [format "  skew        %.3f ns with OCV, latest late minus earliest early less %.3f ns of common path at %s" \
+      $skew $credit $split]
+    puts "              late     $late_name"
+    puts "              early    $early_name"
     if {[llength $limit]} {
       lassign $limit skew_limit insertion_limit
-      set skew [expr {$high - $low}]
+      puts [format "  limits      skew %.1f ns in both readings, insertion %.1f ns" $skew_limit $insertion_limit]
+      if {$nominal_skew > $skew_limit} {
+        miss [format "%s nominal skew %.3f ns over %.1f ns" $clock $nominal_skew $skew_limit]
+      }
       if {$skew > $skew_limit} {
-        miss [format "%s skew %.3f ns over %.1f ns" $clock $skew $skew_limit]
+        miss [format "%s skew with OCV %.3f ns over %.1f ns" $clock $skew $skew_limit]
       }
-      if {$high > $insertion_limit} {
-        miss [format "%s insertion %.3f ns over %.1f ns" $clock $high $insertion_limit]
+      if {$last_late - $entry > $insertion_limit} {
+        miss [format "%s insertion %.3f ns over %.1f ns" $clock [expr {$last_late - $entry}] $insertion_limit]
       }
-      puts [format "  limits    skew %.1f ns, insertion %.1f ns" $skew_limit $insertion_limit]
     } else {
-      puts "  limits    none, reported only"
+      puts "  limits      none on skew and insertion, reported only"
     }
-  }
 
-  # Compare the west lanes at their capture flops. Every lane takes its late
-  # arrival at D, the later of rise and fall, less the late rising fe_clk
-  # arrival at the same flop.
-  puts "West lanes: late data arrival at D minus late fe_clk arrival at the flop"
-  set lane_times {}
-  foreach name $west_names {
-    set port [get_ports $name]
-    # Skip the antenna diodes on a lane, whose pins count as endpoints
-    set ends {}
-    foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {![string match *__diode_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend ends $pin
+    # Check the transition at the loads of every net in the tree. A net with
+    # a sink on it is held to the sink limit, any other to the trunk limit.
+    set worst {sink {0.0 -} trunk {0.0 -}}
+    set over {sink 0 trunk 0}
+    set net_count 0
+    dict for {driver node} $nodes {
+      set children [dict get $node children]
+      if {![llength $children]} continue
+      incr net_count
+      set kind trunk
+      set slew 0.0
+      foreach child $children {
+        if {[dict exists $sinks $child]} {
+          set kind sink
+        }
+        set slew [expr {max($slew, [get_property [load_pin $nodes $sinks $child] slew_max])}]
+      }
+      set limit [expr {$kind eq "sink" ? $sink_slew_limit : $trunk_slew_limit}]
+      if {$slew > $limit} {
+        dict incr over $kind
+      }
+      if {$slew > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $slew [[db_net [dict get $node pin]] getName]]
       }
     }
-    if {[llength $ends] != 1} {
-      error "$name reaches [llength $ends] endpoints, one capture flop expected"
+    foreach kind {sink trunk} {
+      lassign [dict get $worst $kind] slew net
+      set limit [expr {$kind eq "sink" ? $sink_slew_limit : $trunk_slew_limit}]
+      puts [format "  transition  %-5s nets worst %.3f ns on %s, limit %.2f ns, %d over" \
+        $kind $slew $net $limit [dict get $over $kind]]
+      if {[dict get $over $kind]} {
+        miss [format "%s: %d %s net(s) over %.2f ns of transition, worst %.3f ns on %s" \
+          $clock [dict get $over $kind] $kind $limit $slew $net]
+      }
     }
-    set data_pin [lindex $ends 0]
-    set flop [get_cells -of_objects $data_pin]
-    set clock_pin [get_pins -of_objects $flop -filter "is_clock == 1"]
-    if {[llength $clock_pin] != 1 || ![dict exists $sinks fe_clk [get_full_name $clock_pin]]} {
-      error "$name is captured at [get_full_name $data_pin], which fe_clk does not clock"
-    }
-    set data_time [data_arrival $data_pin max]
-    set clock_time [clock_arrival $clock_pin max]
-    set difference [expr {$data_time - $clock_time}]
-    lappend lane_times $difference
-    puts [format "  %-12s data %6.3f  clock %6.3f  difference %7.3f ns  at %s" \
-      $name $data_time $clock_time $difference [get_full_name $data_pin]]
+    puts "  $net_count nets checked"
   }
-  set lane_times [lsort -real $lane_times]
-  set band [expr {[lindex $lane_times end] - [lindex $lane_times 0]}]
-  puts [format "  band %.3f ns over %d lanes (%.3f to %.3f ns), limit 1.0 ns" \
-    $band [llength $lane_times] [lindex $lane_times 0] [lindex $lane_times end]]
-  if {$band > 1.0} {
-    miss [format "west lane band %.3f ns over 1.0 ns" $band]
-  }
-
-  # Report the east port against east_clk at the pins. Late data goes with
-  # the late east_clk arrival and early with early, so that the shared clock
-  # path up to the east leaf cancels out of each figure.
-  set east_names [concat [bus east_i 16] [bus east_q 16] [bus east_chan 4] east_valid east_frame]
-  set east_clock_port [get_ports -quiet east_clk]
-  if {![llength $east_clock_port]} {
-    error "port east_clk is missing"
-  }
-  set east_clock_pin [sta::get_port_pin $east_clock_port]
-  set clock_late [clock_arrival $east_clock_pin max]
-  set clock_early [clock_arrival $east_clock_pin min]
-  puts [format "East port: east_clk pin at %.3f ns late, %.3f ns early" $clock_late $clock_early]
-  puts "  lane         flop clock   data late - clock late   data early - clock early"
-  set flop_times {}
-  set late_differences {}
-  set early_differences {}
-  foreach name $east_names {
-    set port [get_ports -quiet $name]
-    if {![llength $port]} {
-      error "port $name is missing"
-    }
-    set starts [get_fanin -to $port -startpoints_only -flat]
-    if {[llength $starts] != 1} {
-      error "$name is driven from [llength $starts] startpoints, one flop expected"
-    }
-    set flop_pin [lindex $starts 0]
-    if {![dict exists $sinks clk [get_full_name $flop_pin]]} {
-      error "$name leaves from [get_full_name $flop_pin], which clk does not clock"
-    }
-    set flop_time [clock_arrival $flop_pin max]
-    set pin [sta::get_port_pin $port]
-    set late [expr {[data_arrival $pin max] - $clock_late}]
-    set early [expr {[data_arrival $pin min] - $clock_early}]
-    lappend flop_times $flop_time
-    lappend late_differences $late
-    lappend early_differences $early
-    puts [format "  %-12s %6.3f       %+7.3f                  %+7.3f" $name $flop_time $late $early]
-  }
-  set flop_times [lsort -real $flop_times]
-  puts [format "  %d east flops clocked at %.3f to %.3f ns" \
-    [llength $flop_times] [lindex $flop_times 0] [lindex $flop_times end]]
-  puts [format "  data minus clock from %+.3f ns (early) to %+.3f ns (late), judged by signoff" \
-    [tcl::mathfunc::min {*}$early_differences] [tcl::mathfunc::max {*}$late_differences]]
 
 } message]} {
+  puts $::errorInfo
   miss "stopped: $message"
 }
 
