@@ -112,17 +112,30 @@ $(FLOW_DIR)/antenna.odb: $(call sums,$(FLOW_DIR)/grt.odb flow/antenna.tcl $(STAG
 	@mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) -log $(LOG_DIR)/antenna.log flow/antenna.tcl
 
-route: $(FLOW_DIR)/route.odb
+route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_lanes.rpt
 $(FLOW_DIR)/route.odb: $(call sums,$(FLOW_DIR)/antenna.odb flow/route.tcl $(STAGE_SETUP))
 	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
 
-eco: $(FLOW_DIR)/eco.odb
-$(FLOW_DIR)/eco.odb: $(call sums,$(FLOW_DIR)/route.odb flow/eco.tcl $(STAGE_SETUP) $(FLOW_SDC))
+# Lane budgets after routing and after the ECO
+# The timing and ECO stages leave the east lanes out of repair, and the
+# matched delay on east_clk is picked at the tree stage on placement
+# estimates. The routed lanes are therefore held to the west band and the
+# east window at every corner, on the stage's own extraction, before the
+# next stage may start. A stage reruns only when its database changes, so
+# the checks are order-only prerequisites.
+LANE_CHECK := scripts/lane_skew.sh --extract --threads $(NUM_CORES)
+LANE_SCRIPTS := scripts/lane_skew.sh scripts/clock_report.sh scripts/lane_skew.tcl scripts/clock_session.tcl
+$(FLOW_DIR)/reports/%_lanes.rpt: $(FLOW_DIR)/%.odb $(LANE_SCRIPTS) constraints/helena_chn.func.sdc
+	@mkdir -p $(dir $@)
+	$(LANE_CHECK) --build $(FLOW_DIR)/lanes/$* $< | tee $@
+
+eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reports/eco_lanes.rpt
+$(FLOW_DIR)/eco.odb: $(call sums,$(FLOW_DIR)/route.odb flow/eco.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
 	@mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 
 finish: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(call sums,$(FLOW_DIR)/eco.odb flow/finish.tcl $(STAGE_SETUP))
+$(FLOW_DIR)/final.odb: $(call sums,$(FLOW_DIR)/eco.odb flow/finish.tcl $(STAGE_SETUP)) | $(FLOW_DIR)/reports/eco_lanes.rpt
 	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
 
 # GDS, streamed by KLayout from the final DEF with the kit's cell and SRAM
