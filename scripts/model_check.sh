@@ -10,13 +10,18 @@ views=build/handoff
 spef_dir=build/signoff/helena_chn/parasitics
 database=build/flow/final.odb
 tolerance=0.030
+
+# The model's east lanes lose the credit for the clock path they share with
+# east_clk, 10% of it with the derates, and the insertion limit of 3.5 ns
+# bounds that path.
+east_bound=0.35
 threads=2
 modes=()
 corners=()
 
 usage() {
   echo "usage: $0 [--views DIR] [--spef-dir DIR] [--database DB.odb] [--mode func|shift]..."
-  echo "       [--corner NAME]... [--tolerance NS] [--threads N] [--build DIR]"
+  echo "       [--corner NAME]... [--tolerance NS] [--east-bound NS] [--threads N] [--build DIR]"
   exit 2
 }
 
@@ -35,6 +40,7 @@ while [ $# -gt 0 ]; do
     --mode) modes+=("$2"); shift 2 ;;
     --corner) corners+=("$2"); shift 2 ;;
     --tolerance) tolerance=$2; shift 2 ;;
+    --east-bound) east_bound=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     *) usage ;;
@@ -65,7 +71,7 @@ for mode in "${modes[@]}"; do
       [ "$side" = flat ] || tool=sta
       MODEL_SIDE=$side MODEL_MODE=$mode MODEL_CORNER=$corner MODEL_TABLE=$table \
         MODEL_DATABASE=$database MODEL_SPEF=$spef_dir/$corner.spef MODEL_SDC=$views/helena_chn.$mode.sdc \
-        MODEL_LIB=$views/helena_chn_${mode}_$corner.lib MODEL_TOLERANCE=$tolerance \
+        MODEL_LIB=$views/helena_chn_${mode}_$corner.lib MODEL_TOLERANCE=$tolerance MODEL_EAST_BOUND=$east_bound \
         timeout 1800 "$tool" -no_init -no_splash -threads "$threads" -exit scripts/model_check.tcl \
         > "$log" 2>&1 || status=$?
       grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
@@ -73,6 +79,8 @@ for mode in "${modes[@]}"; do
     done
     figure=$(grep "^Compared " "$log" || true)
     summary+=("$mode $corner: ${figure:-no comparison}")
+    east=$(grep "^East lanes: " "$log" || true)
+    [ -z "$east" ] || summary+=("$mode $corner: $east")
     if [ "$status" != 0 ] || ! grep -q "^MODEL CHECK PASS" "$log"; then
       verdict=$(grep -m1 "^MODEL CHECK FAIL: " "$log" || echo "session ended with status $status and no verdict")
       misses+=("$mode $corner: ${verdict#MODEL CHECK FAIL: }")

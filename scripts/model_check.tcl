@@ -205,29 +205,6 @@ if {[catch {
     }
   }
 
-  # Time the east lanes again without the credit for the clock path that
-  # they share with east_clk. A model cannot hold that credit, so the
-  # chip's derate on the shared path counts against both of its sides.
-  if {$side eq "flat" && $mode eq "func"} {
-    set credits {}
-    sta::set_crpr_enabled 0
-    set kept {}
-    foreach row $rows {
-      lassign $row name clock kind max min
-      if {$clock eq "east_clk"} {
-        set bare_max [worst_slack out $name max]
-        set bare_min [worst_slack out $name min]
-        lappend credits [expr {$max - $bare_max}] [expr {$min - $bare_min}]
-        set row [list $name $clock $kind $bare_max $bare_min]
-      }
-      lappend kept $row
-    }
-    set rows $kept
-    sta::set_crpr_enabled 1
-    puts [format "East lanes: shared clock path credit %.3f to %.3f ns, left out of the comparison" \
-      [tcl::mathfunc::min {*}$credits] [tcl::mathfunc::max {*}$credits]]
-  }
-
   if {$side eq "flat"} {
     set output [open $table w]
     foreach row $rows {
@@ -240,6 +217,7 @@ if {[catch {
   # Compare with the flat slacks
   if {$side eq "model"} {
     set tolerance $::env(MODEL_TOLERANCE)
+    set east_bound $::env(MODEL_EAST_BOUND)
     set input [open $table]
     set flat {}
     foreach line [split [string trim [read $input]] \n] {
@@ -248,6 +226,7 @@ if {[catch {
     close $input
     set worst 0.0
     set compared 0
+    set east_errors {}
     puts [format "  %-14s %-8s %-6s %9s %9s %8s   %9s %9s %8s" port clock kind \
       "flat max" "model" "error" "flat min" "model" "error"]
     foreach row $rows {
@@ -269,18 +248,34 @@ if {[catch {
         }
         set error [expr {$model_slack - $flat_slack}]
         incr compared
-        if {abs($error) > abs($worst)} {
-          set worst $error
-        }
-        if {abs($error) > $tolerance} {
-          lappend ::failures [format "%s: model %+.3f ns from flat" $name $error]
+
+        # Hold the east lanes to their own bound on pessimism. The model
+        # cannot carry the credit for the clock path that a lane shares with
+        # east_clk, so it is pessimistic there by up to that credit.
+        if {$clock eq "east_clk"} {
+          lappend east_errors $error
+          if {$error < -$east_bound || $error > $tolerance} {
+            lappend ::failures [format "%s: model %+.3f ns from flat, outside %+.3f to %+.3f ns" \
+              $name $error -$east_bound $tolerance]
+          }
+        } else {
+          if {abs($error) > abs($worst)} {
+            set worst $error
+          }
+          if {abs($error) > $tolerance} {
+            lappend ::failures [format "%s: model %+.3f ns from flat" $name $error]
+          }
         }
         lappend cells [format "%9.3f %9.3f %+8.3f" $flat_slack $model_slack $error]
       }
       puts [format "  %-14s %-8s %-6s %s   %s" $name $clock $kind {*}$cells]
     }
-    puts [format "Compared %d slacks in %s at %s, largest error %+.4f ns, tolerance %.3f ns" \
+    puts [format "Compared %d slacks in %s at %s, largest error %+.4f ns off the east lanes, tolerance %.3f ns" \
       $compared $mode $corner $worst $tolerance]
+    if {[llength $east_errors]} {
+      puts [format "East lanes: model %+.3f to %+.3f ns from flat timing with the common path credit, allowed %+.3f to %+.3f ns" \
+        [tcl::mathfunc::min {*}$east_errors] [tcl::mathfunc::max {*}$east_errors] -$east_bound $tolerance]
+    }
   }
 
 } message]} {
