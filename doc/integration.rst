@@ -52,13 +52,14 @@ with the views have their own targets.
    * - Target
      - Report
    * - ``make lane-skew``
-     - west lane band and east window at each corner, on sign-off's parasitics
+     - west lane band and east window at each corner, with OCV and OCV-free, on sign-off's
+       parasitics
    * - ``make latency``
      - channel latency after power-on and after each reset
    * - ``make model-check``
      - every timing model against flat timing of the routed database
    * - ``make clock-report``
-     - clock trees and lanes at each corner
+     - levels, insertion, skew and clock net transitions of each tree at each corner
 
 The timing models and the checks read the flow's copy of the SRAM Liberty view, which drops the
 0.04 ns input slew limit, and the SRAM LEF copy adds an antenna gate area to every input
@@ -313,11 +314,13 @@ model's clock-to-output arcs are written without derate and take yours. Its inpu
 written with the block's own 5% derate on the paths inside the block, so your derate does not
 change them. The SRAM's 10% derate is inside the model.
 
-A model cannot hold the credit for a clock path that the east lanes share with ``east_clk``
-inside the block. Timed with the model and a 5% derate, the east lanes against ``east_clk`` are
-therefore pessimistic by that credit, which ``make model-check`` prints for every corner (about
-0.35 ns at ss). Judge the east window from the lane-skew report, which times the routed block,
-and add only your own routing's skew to it.
+A model leaves out the credit for the clock path that the east lanes share with ``east_clk``
+inside the block, from the ``clk`` pin to the east leaf. The model's arc to each lane and its arc
+to ``east_clk`` both contain that path, and your derate takes one late and the other early, so
+the east lanes against ``east_clk`` come out pessimistic by about 10% of the shared path. On the
+release 1.0 database (2568f66) the model's slack on the east lanes lies 0.253 to 0.256 ns below
+flat timing at ss, 0.142 to 0.144 ns at tt and 0.094 to 0.095 ns at ff. Every other port of the
+models lies within 0.030 ns of flat timing.
 
 The block bounds the raw resets' wires inside itself: in functional mode from each reset pin to
 its synchronizer (12.5 ns for ``rst_n`` and ``fe_rst_n``, 50 ns for ``ring_rst_n``), and in shift
@@ -327,11 +330,14 @@ asynchronous inputs in functional mode, and rely on the recovery and removal arc
 against its own clock in shift mode.
 
 ``make model-check`` times every model against flat timing of the routed database with sign-off's
-parasitics, with the same clocks and zero port delays on both sides. In ``func`` it compares the
-setup and hold slack of the west lanes against ``fe_clk``, the east lanes against ``east_clk``
-(flat without the shared clock path's credit), the ring ports and ``irq``. In ``shift`` it
-compares the scan ports and the recovery and removal of each reset at the flops of its own clock.
-Every slack of the model must lie within 0.030 ns of the flat one.
+parasitics, with the same clocks and zero port delays on both sides, and with the common path
+credit on the flat side as sign-off takes it. In ``func`` it compares the setup and hold slack of
+the west lanes against ``fe_clk``, the east lanes against ``east_clk``, the ring ports and
+``irq``. In ``shift`` it compares the scan ports and the recovery and removal of each reset at
+the flops of its own clock. Every slack of the model must lie within 0.030 ns of the flat one,
+except on the east lanes, which it prints on a line of their own. There the model may be up to
+0.35 ns pessimistic and at most 0.030 ns optimistic. The 0.35 ns is the 10% spread of the early
+and late derates over the longest shared path that the 3.5 ns insertion limit allows.
 
 A model's output arc takes your load as if it sat at the block's driver. Every port therefore has
 a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the release
@@ -339,13 +345,134 @@ database every model lies within 0.0015 ns of flat timing in both modes at every
 the port buffers, ``scan_out[7]`` was driven from about 490 um inside the block and its model
 was 0.10 ns optimistic at ss.
 
-Lane skew and latency
----------------------
+Lane budgets
+------------
 
-``make lane-skew`` reports, at each corner, the west band (late data minus late clock at the 21
-capture flops, at most 1.0 ns wide) and the east window (data minus clock at the pins for the 38
-lanes, late data against late clock and early against early, between -0.75 and +0.40 ns). It
-fails when either budget is missed.
+``make lane-skew`` times the lanes of the routed database at ss, tt and ff, each corner in a
+session of its own with sign-off's parasitics for that corner, the constraints' 5% derate and the
+credit for common clock paths, as sign-off times them. It fails when a lane leaves its budget.
+
+Each east lane is read at the pins against ``east_clk`` on two sides. The setup side is late
+data against the early ``east_clk`` edge, and the hold side early data against the late edge.
+Each takes the credit for the clock path that the lane's flop shares with ``east_clk``, about
+0.30 ns at ss. Both sides must lie between -0.75 and +0.40 ns, and the budget that a lane has
+left on each side equals its setup or hold slack in sign-off. The report also gives the OCV-free
+spread (late data against late clock, early against early), labelled as such. It is narrower,
+and the window is never judged on it.
+
+The west band is read at the 21 capture flops with zero input delay. With OCV it runs from the
+earliest early data minus late ``fe_clk`` at any flop to the latest late data minus early
+``fe_clk``. The lanes start from the ideal ``fe_clk`` edge at the pins, so they share no clock
+path with the flops and take no credit. The band must stay within 1.0 ns, and the OCV-free band
+(late data minus late clock) is given beside it.
+
+.. list-table:: Lane budgets on the release 1.0 database (2568f66), sign-off's parasitics
+   :header-rows: 1
+
+   * - Corner
+     - East with OCV (ns)
+     - Budget left, hold and setup side (ns)
+     - East OCV-free (ns)
+     - West band with OCV (ns)
+     - West band OCV-free (ns)
+   * - ss
+     - -0.347 to -0.009
+     - 0.403 (``east_i[11]``), 0.409 (``east_chan[0]``)
+     - -0.226 to -0.130
+     - 0.380
+     - 0.056
+   * - tt
+     - -0.202 to -0.037
+     - 0.548, 0.437
+     - -0.137 to -0.102
+     - 0.191
+     - 0.033
+   * - ff
+     - -0.142 to -0.038
+     - 0.608, 0.438
+     - -0.100 to -0.081
+     - 0.122
+     - 0.019
+
+The flow runs the same report after detailed routing and after the ECO stage, on the stage's own
+extraction with the kit's OpenRCX rules for each corner, and stops before the next stage on a
+miss. The timing and ECO stages leave the east lanes out of repair, so this is where a routing
+change on a lane would show.
+
+To time the east bus in your chip, define ``east_clk`` at the block's pin as a clock generated
+from your ``clk`` (see Modes and constraints), carry it and the 38 lanes to the demodulator bank,
+and time the lanes at the receiving flops against it with your own derate. Take the block's part
+from the lane budgets above, not from the model, whose east arcs carry the pessimism given under
+Timing models. At ss every lane then leaves the block between -0.347 and -0.009 ns of
+``east_clk`` with OCV, and your routing adds its own skew between each lane and ``east_clk``.
+For example, 0.45 ns of routing skew on the latest lane at ss puts it 0.04 ns outside the
+window by sign-off's method, although the OCV-free figure (-0.130 ns) would leave 0.08 ns.
+
+Clock trees
+-----------
+
+``make clock-report`` walks each clock tree from its pin through buffers and clock gates to the
+register and macro clock pins, on the routed database with sign-off's parasitics at ss, tt and
+ff. For every level it gives the cell types and count, and the range of load, output slew and
+delay. It gives the insertion delay from the block's pin, with the delay of the constraints'
+``buf_4`` port driver beside it, which belongs to your clock source and is not counted. Skew is
+read two ways. The nominal skew is the latest late arrival minus the earliest late arrival. The
+skew with OCV is the latest late arrival minus the earliest early arrival, with the 5% derate and
+less the credit for the path that the two sinks share, as sign-off takes it. The report counts
+the delay cells in each tree (``clkdlybuf4s*``, ``dlygate*``, ``dlymetal*`` and the ``clk_pad_*``
+cells) and checks the transition at the loads of every clock net against the specification's
+limits, the sink limit on nets that reach a clock pin and the trunk limit on the others.
+
+The ``clk`` tree must stay within 0.7 ns of skew in both readings and 3.5 ns of insertion, and
+the ``fe_clk`` tree within 0.5 ns and 3.0 ns. The ``ring_clk`` tree has no skew or insertion
+limit and is reported only. Every tree is held to the transition limits.
+
+.. list-table:: Clock trees on the release 1.0 database (2568f66), sign-off's parasitics
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion from the pin (ns)
+     - Port driver (ns)
+     - Skew nominal (ns)
+     - Skew with OCV (ns)
+   * - ``clk``
+     - ss
+     - 2.485 to 2.966
+     - 0.278
+     - 0.481
+     - 0.744
+   * - ``clk``
+     - tt
+     - 1.389 to 1.667
+     - 0.169
+     - 0.278
+     - 0.427
+   * - ``clk``
+     - ff
+     - 0.904 to 1.093
+     - 0.123
+     - 0.189
+     - 0.287
+   * - ``fe_clk``
+     - ss
+     - 1.421 to 1.470
+     - 0.151
+     - 0.049
+     - 0.122
+   * - ``ring_clk``
+     - ss
+     - 1.750 to 1.971
+     - 0.140
+     - 0.221
+     - 0.297
+
+The release 1.0 ``clk`` tree holds 653 delay cells, and its skew with OCV at ss is over the
+0.7 ns limit. Its trunk nets reach 0.769 ns of transition at ss, which misses a trunk limit of
+0.40 ns on 30 nets.
+
+Latency
+-------
 
 ``make latency`` simulates the RTL and measures, for every channel and block, the cycles from the
 FIFO read register to the east pins after power-on and after three core and three front-end
