@@ -73,7 +73,7 @@ proc walk_tree {port_name} {
       }
       if {[dict exists $::sink_names $name]} {
         lappend children $name
-        dict set sinks $name [dict create pin $pin depth [dict get $node depth] parent $driver]
+        dict set sinks $name [dict create pin $pin depth [dict get $node depth]]
         continue
       }
       set inverter [get_property $lib_cell is_inverter]

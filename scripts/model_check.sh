@@ -79,7 +79,7 @@ for mode in "${modes[@]}"; do
     done
     figure=$(grep "^Compared " "$log" || true)
     summary+=("$mode $corner: ${figure:-no comparison}")
-    east=$(grep "^East lanes: " "$log" || true)
+    east=$(grep "^East lanes" "$log" || true)
     [ -z "$east" ] || summary+=("$mode $corner: $east")
     if [ "$status" != 0 ] || ! grep -q "^MODEL CHECK PASS" "$log"; then
       verdict=$(grep -m1 "^MODEL CHECK FAIL: " "$log" || echo "session ended with status $status and no verdict")

@@ -270,10 +270,10 @@ if {[catch {
       }
       puts [format "  %-14s %-8s %-6s %s   %s" $name $clock $kind {*}$cells]
     }
-    puts [format "Compared %d slacks in %s at %s, largest error %+.4f ns off the east lanes, tolerance %.3f ns" \
+    puts [format "Compared %d slacks in %s at %s, largest error %+.4f ns, tolerance %.3f ns" \
       $compared $mode $corner $worst $tolerance]
     if {[llength $east_errors]} {
-      puts [format "East lanes: model %+.3f to %+.3f ns from flat timing with the common path credit, allowed %+.3f to %+.3f ns" \
+      puts [format "East lanes, apart from the largest error: model %+.3f to %+.3f ns from flat timing with the common path credit, allowed %+.3f to %+.3f ns" \
         [tcl::mathfunc::min {*}$east_errors] [tcl::mathfunc::max {*}$east_errors] -$east_bound $tolerance]
     }
   }
