@@ -7,15 +7,6 @@ proc miss {text} {
   puts "  MISS  $text"
 }
 
-# Read a time property, and stop on a pin that no clock reaches
-proc arrival {pin side {edge rise}} {
-  set value [get_property $pin arrival_${side}_$edge]
-  if {![string is double -strict $value] || abs($value) > 1000.0} {
-    error "no $side arrival at [get_full_name $pin] (read '$value')"
-  }
-  return $value
-}
-
 proc short_name {master} {
   string map {sky130_fd_sc_hd__ {}} $master
 }

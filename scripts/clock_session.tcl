@@ -95,6 +95,20 @@ foreach line [split $annotation \n] {
   }
 }
 
+# Read an arrival on one edge or the worse of both, and stop on a pin that
+# no path reaches
+proc arrival {pin side {edge rise}} {
+  set values {}
+  foreach one [expr {$edge eq "both" ? {rise fall} : $edge}] {
+    set value [get_property $pin arrival_${side}_$one]
+    if {![string is double -strict $value] || abs($value) > 1000.0} {
+      error "no $side arrival at [get_full_name $pin] (read '$value')"
+    }
+    lappend values $value
+  }
+  tcl::mathfunc::$side {*}$values
+}
+
 # Find the database net on a pin, a port's own pin included
 proc db_net {pin} {
   if {[$pin is_top_level_port]} {

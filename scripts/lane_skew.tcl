@@ -7,19 +7,6 @@ proc miss {text} {
   puts "  MISS  $text"
 }
 
-# Read a time property, and stop on a pin that no path reaches
-proc arrival {pin side {edge both}} {
-  set values {}
-  foreach one [expr {$edge eq "both" ? {rise fall} : $edge}] {
-    set value [get_property $pin arrival_${side}_$one]
-    if {![string is double -strict $value] || abs($value) > 1000.0} {
-      error "no $side arrival at [get_full_name $pin] (read '$value')"
-    }
-    lappend values $value
-  }
-  tcl::mathfunc::$side {*}$values
-}
-
 proc bus {name width} {
   set ports {}
   for {set bit 0} {$bit < $width} {incr bit} {
@@ -88,9 +75,9 @@ if {[catch {
       error "$name is captured at [get_full_name $data_pin], which fe_clk alone does not clock"
     }
     lappend lane_nets {*}[path_nets [find_timing_paths -from [get_ports $name] -to $data_pin]]
-    set early [expr {[arrival $data_pin min] - [arrival $clock_pin max rise]}]
-    set late [expr {[arrival $data_pin max] - [arrival $clock_pin min rise]}]
-    set free [expr {[arrival $data_pin max] - [arrival $clock_pin max rise]}]
+    set early [expr {[arrival $data_pin min both] - [arrival $clock_pin max rise]}]
+    set late [expr {[arrival $data_pin max both] - [arrival $clock_pin min rise]}]
+    set free [expr {[arrival $data_pin max both] - [arrival $clock_pin max rise]}]
     lappend ocv_early [list $early $name]
     lappend ocv_late [list $late $name]
     lappend nominal [list $free $name]
@@ -151,8 +138,8 @@ if {[catch {
     lassign [dict get $slacks $name] setup_slack hold_slack bare_setup bare_hold
     set setup_credit [expr {$setup_slack - $bare_setup}]
     set hold_credit [expr {$hold_slack - $bare_hold}]
-    set setup_side [expr {[arrival $pin max] - $clock_early - $setup_credit}]
-    set hold_side [expr {[arrival $pin min] - $clock_late + $hold_credit}]
+    set setup_side [expr {[arrival $pin max both] - $clock_early - $setup_credit}]
+    set hold_side [expr {[arrival $pin min both] - $clock_late + $hold_credit}]
     set setup_budget [expr {$east_late - $setup_side}]
     set hold_budget [expr {$hold_side - $east_early}]
 
@@ -163,8 +150,8 @@ if {[catch {
     }
     lappend hold_sides [list $hold_side $name]
     lappend setup_sides [list $setup_side $name]
-    lappend free_early [expr {[arrival $pin min] - $clock_early}]
-    lappend free_late [expr {[arrival $pin max] - $clock_late}]
+    lappend free_early [expr {[arrival $pin min both] - $clock_early}]
+    lappend free_late [expr {[arrival $pin max both] - $clock_late}]
     puts [format "  %-12s %+9.3f %+9.3f  %8.3f %8.3f  %7.3f   %+9.3f %+9.3f" $name $hold_side $setup_side \
       $hold_budget $setup_budget $setup_credit [lindex $free_early end] [lindex $free_late end]]
     if {$hold_budget < 0.0} {
