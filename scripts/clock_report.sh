@@ -13,7 +13,7 @@ spef_dir=""
 extract=0
 corners=()
 database=""
-sink_slew=0.30
+sink_slew=0.22
 trunk_slew=0.40
 
 usage() {
@@ -60,18 +60,31 @@ command -v openroad > /dev/null || fail "openroad not found"
 [ -f "$database" ] || fail "missing database $database"
 mkdir -p "$build"
 
-# run one session for each corner
-misses=()
+# run one session for each corner, side by side, sharing the threads
+corner_threads=$(( threads / ${#corners[@]} ))
+[ "$corner_threads" -ge 1 ] || corner_threads=1
 for corner in "${corners[@]}"; do
   parasitics=extract
   [ "$extract" = 1 ] || parasitics=$spef_dir/$corner.spef
   log=$build/$corner.log
   echo "${title,,}: $corner, log in $log"
-  status=0
-  CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_PARASITICS=$parasitics CLOCK_BUILD=$build \
-    CLOCK_SINK_SLEW=$sink_slew CLOCK_TRUNK_SLEW=$trunk_slew \
-    timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit "$script" \
-    > "$log" 2>&1 || status=$?
+  rm -f "$build/$corner.status"
+  (
+    status=0
+    CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_PARASITICS=$parasitics CLOCK_BUILD=$build \
+      CLOCK_SINK_SLEW=$sink_slew CLOCK_TRUNK_SLEW=$trunk_slew \
+      timeout 1800 openroad -no_init -no_splash -threads "$corner_threads" -exit "$script" \
+      > "$log" 2>&1 || status=$?
+    echo "$status" > "$build/$corner.status"
+  ) &
+done
+wait
+
+# collect the verdicts in corner order
+misses=()
+for corner in "${corners[@]}"; do
+  log=$build/$corner.log
+  status=$(cat "$build/$corner.status" 2>/dev/null || echo "none")
   grep -v "^\[INFO\|^\[WARNING ORD-\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
   verdict=$(tail -n 1 "$log")
   if [ "$status" = 0 ] && [ "$verdict" = "$title PASS" ]; then
