@@ -153,33 +153,6 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
 
-# Hand-off views: GDS, abstract, a timing model for each mode and corner,
-# netlist, parasitics for each corner and the constraints of both modes.
-# Each model is written in a session of its own, since a session with
-# several corners loaded gives a fast view slow delays.
-HANDOFF_DIR := build/handoff
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_MODES := func shift
-handoff: $(FLOW_DIR)/final.gds $(SRAM_LIB)
-	rm -rf $(HANDOFF_DIR)
-	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=parasitics HANDOFF_CORNER=$$corner \
-	    $(OPENROAD) -log $(LOG_DIR)/handoff_parasitics_$$corner.log flow/handoff.tcl; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=constraints HANDOFF_MODE=$$mode \
-	    $(OPENROAD) -log $(LOG_DIR)/handoff_constraints_$$mode.log flow/handoff.tcl; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
-	      $(OPENROAD) -log $(LOG_DIR)/handoff_$${mode}_$$corner.log flow/handoff.tcl; \
-	  done; \
-	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/helena_chn.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/helena_chn.v
-.PHONY: handoff
-
-
 # Checks on the placed design
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(FLOW_DIR)/signoff-early --early $(FLOW_DIR)/place.odb
@@ -236,6 +209,7 @@ runs/clock_tree.png: $(FLOW_DIR)/final.odb scripts/tree_picture.tcl scripts/tree
 tree-picture: runs/clock_tree.png
 .PHONY: tree-picture
 
+include flow/release.mk
 include flow/checks.mk
 
 clean:

@@ -11,8 +11,14 @@ and time it in a chip.
 Views
 -----
 
-Run every target from the top of the repository. ``make handoff`` builds the views of the routed
-database in ``build/handoff/``. None of them is kept in the repository.
+Run every target from the top of the repository. After ``make signoff``, ``make release`` builds
+the hand-off in ``build/handoff/`` from the database and parasitics that sign-off read. It first
+checks that the routed database, the GDS and the constraints of both modes still have the
+checksums that sign-off recorded in its report, and stops if any has changed since. It then
+empties the folder, writes the views, runs the reports and checks below, and writes the manifest
+last. Its final line is ``make release: passed`` or ``make release: FAILED``, and it fails when
+any step fails. A folder without ``manifest.txt`` is not a hand-off. None of the views is kept in
+the repository.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +26,9 @@ database in ``build/handoff/``. None of them is kept in the repository.
    * - View
      - File in ``build/handoff/``
      - Notes
+   * - Routed database
+     - ``helena_chn.odb``, ``helena_chn.def``
+     - the database that sign-off read, and its DEF
    * - GDS
      - ``helena_chn.gds``
      - streamed by KLayout from the final DEF
@@ -27,43 +36,79 @@ database in ``build/handoff/``. None of them is kept in the repository.
      - ``helena_chn.lef``
      - pins, and obstructions over the die on every layer that the block uses, except met5
        beside the core (see Power)
-   * - Timing models
-     - ``helena_chn_MODE_CORNER.lib``
-     - MODE ``func`` or ``shift``, CORNER ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``
    * - Netlist
      - ``helena_chn.v``
-     - after layout, with scan chains and clock trees
+     - after layout, with scan chains and clock trees, and with the fill and tap cells, which
+       have no timing view
    * - Parasitics
      - ``helena_chn_CORNER.spef``
-     - extracted with the kit's rules for the corner (max, nominal, min)
+     - sign-off's own extraction, CORNER ``ss_100C_1v60``, ``tt_025C_1v80`` or ``ff_n40C_1v95``
    * - Constraints
-     - ``helena_chn.func.sdc``, ``helena_chn.shift.sdc``
-     - the block's constraints, standing alone
+     - ``helena_chn_MODE_CORNER.sdc``
+     - the constraints that sign-off read in mode MODE (``func`` or ``shift``) at the corner,
+       standing alone (see Modes and constraints)
+   * - Timing models
+     - ``helena_chn_MODE_CORNER.lib``
+     - one for each mode and corner
    * - Constraints of the models
-     - ``helena_chn.MODE.model.sdc``
-     - the same without drivers, port delays and ``east_clk``
+     - ``helena_chn_MODE_CORNER.model.sdc``
+     - the same constraints without drivers, port delays and ``east_clk``
+   * - Reports
+     - ``reports/``
+     - the output of each report and check below
+   * - Manifest
+     - ``manifest.txt``
+     - the commit, whether the checkout was clean, sign-off's verdict and a SHA-256 checksum of
+       every other file
 
-The routed database itself is ``build/flow/final.odb`` (``make finish``). The reports that come
-with the views have their own targets.
+In a copy of the folder, ``grep -v '^#' manifest.txt | sha256sum -c`` checks every file. The
+reports and checks also have targets of their own, which write to ``build/checks/``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Target
-     - Report
-   * - ``make lane-skew``
+   * - File in ``reports/``
+     - Target
+     - Content
+   * - ``lane_skew.txt``
+     - ``make lane-skew``
      - west lane band and east window at each corner, with OCV and OCV-free, on sign-off's
        parasitics
-   * - ``make latency``
-     - channel latency after power-on and after each reset
-   * - ``make model-check``
-     - every timing model against flat timing of the routed database
-   * - ``make clock-report``
+   * - ``clock_report.txt``
+     - ``make clock-report``
      - levels, insertion, skew and clock net transitions of each tree at each corner
+   * - ``latency.txt``
+     - ``make latency``
+     - channel latency after power-on and after each reset
+   * - ``model_check.txt``
+     - ``make model-check``
+     - every timing model against flat timing of the routed database
+   * - ``delivered_timing.txt``
+     - ``make delivered-timing``
+     - the delivered netlist, parasitics and constraints timed alone, against sign-off
 
-The timing models and the checks read the flow's copy of the SRAM Liberty view, which drops the
-0.04 ns input slew limit, and the SRAM LEF copy adds an antenna gate area to every input
-(``make views``). Use the kit's own SRAM views at chip level.
+``make delivered-timing`` reads only ``helena_chn.v``, the corner's SPEF and the mode's SDC for
+that corner, with the kit's Liberty view of the corner and the kit's SRAM view, in an OpenSTA
+session for each mode and corner. It sets on-chip variation analysis and turns the recovery,
+removal and clock-gating checks on, as sign-off does. It fails on a missing file, on a mode and
+corner for which sign-off's ``report.json`` holds no worst slack, and when the worst setup or
+hold slack differs from sign-off's by more than 0.001 ns. It also writes the constraints back
+from the timer and fails when a single line differs from those that sign-off timed at that
+corner. Sign-off's figures carry six decimals, and on the release 1.0 build (database of
+2568f66) the delivered views reproduce every one of them exactly, so the tolerance only absorbs
+rounding.
+
+The models are written by OpenROAD's ``write_timing_model`` and then edited as text. Each input
+check takes the slack that the block's derates cost its worst path, the reset checks of the shift
+models become recovery and removal checks, and the two ``east_clk`` arcs become combinational.
+Every kind of edit is counted against the checks, reset checks and arcs that the model holds,
+and the release stops on a difference, so that a check written as a table instead of a single
+value cannot keep its nominal figure unnoticed.
+
+The timing models and the model check read the flow's copy of the SRAM Liberty view, which drops
+the 0.04 ns input slew limit, and the SRAM LEF copy adds an antenna gate area to every input
+(``make views``). The constraints and the delivered timing read the kit's SRAM view, as sign-off
+does. Use the kit's own SRAM views at chip level.
 
 Pins
 ----
@@ -246,11 +291,11 @@ chip, never both in one session.
    * - ``func``
      - 0, 0
      - ``clk`` and ``fe_clk`` 12.5 ns, ``ring_clk`` 50 ns
-     - ``helena_chn.func.sdc``
+     - ``helena_chn_func_CORNER.sdc``
    * - ``shift``
      - 1, 1
      - all three 40 ns
-     - ``helena_chn.shift.sdc``
+     - ``helena_chn_shift_CORNER.sdc``
 
 The port budgets that the block is signed off against are below. Ring, interrupt and scan budgets
 count from the mean clock arrival at the block's registers, and west and east budgets from the
@@ -286,10 +331,13 @@ is loaded with 20 fF.
      - clock of its chain, mean arrival
      - 0 to 20 ns
 
-The repository's constraints take the mean arrival from the sign-off tool's ``at_mean_arrival``.
-The hand-off SDC stands alone: it names, for each clock, the register pin nearest that clock's
-mean arrival at all three corners, chosen on the routed database, and its header gives that pin,
-the mean arrival at each corner and the command that wrote it.
+The repository's constraints take the mean arrival from the sign-off tool's ``at_mean_arrival``,
+which picks the register pin nearest the clock's mean arrival. Sign-off times each corner in a
+session of its own, so the pin can differ by corner. The hand-off therefore has one SDC for each
+mode and corner, and each stands alone: it is the mode's constraints with every call replaced by
+the pin that the call chose at that corner, and with the clocks propagated, as sign-off times
+them. Its header gives those pins and their mean arrivals. Read the SDC of the corner that you
+time.
 
 At chip level you time the block with its timing model, so the block's SDC is not read there.
 Define ``clk``, ``fe_clk`` and ``ring_clk`` on your own ports and carry them to the block's pins,
@@ -297,8 +345,8 @@ and define ``east_clk`` at the block's ``east_clk`` pin as a clock generated fro
 with a division of 1 (``create_generated_clock -source``). Set ``scan_en`` and ``test_mode`` by
 case analysis for the mode. Your own constraints then time the paths between your logic and the
 block. To time the chip flat instead, read ``helena_chn.v`` and the SPEF of the corner into the
-block's instance, and read the block's SDC with ``current_instance`` set to that instance, less
-its clock definitions, which you make at the chip's ports.
+block's instance, and read the block's SDC of that corner with ``current_instance`` set to that
+instance, less its clock definitions, which you make at the chip's ports.
 
 Timing models
 -------------

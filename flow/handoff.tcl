@@ -1,123 +1,153 @@
 # Helena-CHN hand-off views
 
 source flow/settings.tcl
-set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff"}]
+set handoff_dir $::env(HANDOFF_DIR)
+set parasitics_dir $::env(HANDOFF_PARASITICS)
 set step $::env(HANDOFF_STEP)
-set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_lib $views_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set cell_lib_dir $kit/sky130_fd_sc_hd/lib
 file mkdir $handoff_dir
 
-# Extract one corner
-#
-# The technology LEF gives the cuts no resistance, so set the kit's figures
-# before extraction, as sign-off does.
-if {$step eq "parasitics"} {
-  set corner $::env(HANDOFF_CORNER)
-  set rules [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+# Write the layout views of the routed database
+if {$step eq "database"} {
   read_db $flow_dir/final.odb
-  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  write_def $handoff_dir/helena_chn.def
+  write_verilog $handoff_dir/helena_chn.v
+  puts "Wrote the DEF and the netlist"
+
+  # Write the abstract, with met5 open beside the core
+  #
+  # The bloated obstruction covers the whole die on every layer. The chip
+  # joins the met5 straps at their ends on the core's west and east edges,
+  # so the met5 obstruction is cut back to the core's width to let its
+  # straps in.
+  set abstract $handoff_dir/helena_chn.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set units [$block getDbUnitsPerMicron]
+  set west [format %.3f [expr {double([$core xMin]) / $units}]]
+  set east [format %.3f [expr {double([$core xMax]) / $units}]]
+  set input [open $abstract]
+  set lines [split [read $input] \n]
+  close $input
+  set layer ""
+  set obstruction 0
+  set cut 0
+  set edited {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set obstruction 1
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+      set obstruction 0
+    }
+    regexp {^\s*LAYER (\S+) ;} $line -> layer
+    if {$obstruction && $layer eq "met5" && [regexp {^(\s*RECT\s+)\S+ (\S+) \S+ (\S+) ;$} $line -> head low high]} {
+      set line "$head$west $low $east $high ;"
+      incr cut
+    }
+    lappend edited $line
   }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
-  write_spef $handoff_dir/helena_chn_$corner.spef
-  puts "Wrote the $corner parasitics"
+  if {$cut != 1} {
+    error "cut back $cut met5 obstructions, 1 expected"
+  }
+  set output [open $abstract w]
+  puts -nonewline $output [join $edited \n]
+  close $output
+  puts "Wrote the abstract with met5 open from x = $west to $east um"
 }
 
-# Resolve the mean clock arrival of one mode
+# Render one mode's constraints at one corner
 #
 # The constraints take their reference registers from the sign-off tool's
-# at_mean_arrival. Choose them here with all three corners loaded, so that
-# one pin serves every corner, and write it into a copy that stands alone.
+# at_mean_arrival, and sign-off evaluates it in a session of its own for
+# each corner, so the pin can differ by corner. Load the corner as sign-off
+# does, with the kit's views and sign-off's parasitics, and write the SDC
+# with the pin that the call chose in place of each call.
 if {$step eq "constraints"} {
-  define_corners {*}$corners
-  foreach corner $corners {
-    read_liberty -corner $corner $kit_lib/sky130_fd_sc_hd__$corner.lib
-    read_liberty -corner $corner $sram_lib
-  }
-  read_db $flow_dir/final.odb
-  foreach corner $corners {
-    read_spef -corner $corner $handoff_dir/helena_chn_$corner.spef
-  }
-  set ::clock_tree_built 1
   set mode $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
+  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  read_db $flow_dir/final.odb
+  read_spef $parasitics_dir/$corner.spef
+  set ::clock_tree_built 1
   set source_sdc constraints/helena_chn.$mode.sdc
   read_sdc $source_sdc
-  set_propagated_clock [all_clocks]
 
-  # Find each clock's reference pin and its mean arrival at every corner
-  set resolved {}
-  set notes {}
+  # Collect the pin chosen for each clock
+  set pins {}
   foreach choice [lsort [array names ::clock_arrival::chosen]] {
     lassign [split $choice ,] clock pin
-    if {[dict exists $resolved $clock]} {
-      error "$mode: two reference pins for $clock"
+    if {[dict exists $pins $clock]} {
+      error "$mode at $corner: two reference pins for $clock"
     }
-    dict set resolved $clock $pin
-    set means {}
-    foreach corner $corners {
-      lappend means [format "%s %.3f ns" [lindex [split $corner _] 0] [mean_clock_arrival $clock $corner]]
-    }
-    lappend notes "# $clock: reference pin $pin, mean arrival [join $means {, }]"
+    dict set pins $clock $pin
   }
 
-  # Write the copy with the references in place of the calls
+  # Replace the calls and drop the helper
   set input [open $source_sdc]
-  set lines [split [string trimright [read $input] \n] \n]
+  set text [string trimright [read $input] \n]
   close $input
-  set output [open $handoff_dir/helena_chn.$mode.sdc w]
-  puts $output "[lindex $lines 0], hand-off copy"
+  set words {}
+  set notes {}
+  dict for {clock pin} $pins {
+    lappend words "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
+    lappend notes [format "# %s: %s, mean arrival %.3f ns" $clock $pin [mean_clock_arrival $clock]]
+  }
+  set lines [split [string map $words $text] \n]
+  set helper [lsearch -all -regexp $lines {^source \S+/sdc\.tcl$}]
+  if {[llength $helper] != 1} {
+    error "$source_sdc sources the arrival helper [llength $helper] times, once expected"
+  }
+  set lines [lreplace $lines $helper $helper]
+  set left [lsearch -all -inline -regexp $lines {at_mean_arrival|mean_clock_arrival}]
+  if {[llength $left]} {
+    error "$mode at $corner: unresolved line: [lindex $left 0]"
+  }
+
+  # Write the copy
+  set output [open $handoff_dir/helena_chn_${mode}_$corner.sdc w]
+  puts $output "[lindex $lines 0], hand-off copy at $corner"
   puts $output ""
-  puts $output "# Generated by flow/handoff.tcl (make handoff) from $source_sdc on"
-  puts $output "# $flow_dir/final.odb with its extracted parasitics at [join $corners {, }]."
-  puts $output "# The reference pins are the choice of at_mean_arrival in the sign-off"
-  puts $output "# tool's sdc.tcl, the register nearest each clock's mean arrival at"
-  puts $output "# every corner:"
-  foreach note $notes {
-    puts $output $note
-  }
-  foreach line [lrange $lines 1 end] {
-    if {[string match "source */sdc.tcl" $line]} {
-      continue
-    }
-    dict for {clock pin} $resolved {
-      set line [string map [list "\[at_mean_arrival $clock\]" \
-        "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $line]
-    }
-    if {[string match "*at_mean_arrival*" $line]} {
-      error "$mode: unresolved line: $line"
-    }
-    puts $output $line
-  }
+  puts $output "# Rendered by flow/handoff.tcl (make release) from $source_sdc on"
+  puts $output "# $flow_dir/final.odb with sign-off's $corner parasitics. Each reference pin"
+  puts $output "# is the register that at_mean_arrival chose at this corner alone, as in"
+  puts $output "# sign-off's own session for the corner:"
+  puts $output [join $notes \n]
+  puts $output [join [lrange $lines 1 end] \n]
+  puts $output ""
+  puts $output "# Routed clock trees"
+  puts $output "set_propagated_clock \[all_clocks\]"
   close $output
-  puts "Wrote the $mode constraints"
+  puts "Wrote the $mode constraints at $corner with [dict size $pins] reference pins"
 }
 
-# Write one timing model and, once, the abstract
+# Write one timing model
 #
 # The model is written without port drivers, so that the chip's own count
 # once. An SDC with a driving cell on a clock port adds that cell's delay
 # to every arc of the model.
 if {$step eq "model"} {
-  set corner $::env(HANDOFF_CORNER)
   set mode $::env(HANDOFF_MODE)
-  read_liberty $kit_lib/sky130_fd_sc_hd__$corner.lib
-  read_liberty $sram_lib
+  set corner $::env(HANDOFF_CORNER)
+  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  read_liberty $views_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
   read_db $flow_dir/final.odb
-  read_spef $handoff_dir/helena_chn_$corner.spef
+  read_spef $parasitics_dir/$corner.spef
 
-  # Drop the drivers and the forwarded clock from the hand-off constraints
+  # Drop the drivers, the port delays and the forwarded clock
   #
   # With east_clk defined on its own port the writer takes that port for a
   # clock source and leaves no arc from clk to it. Without it the port gets
   # its arc from clk, and the chip defines east_clk on the block's pin.
-  set input [open $handoff_dir/helena_chn.$mode.sdc]
-  set text [read $input]
+  set name helena_chn_${mode}_$corner
+  set input [open $handoff_dir/$name.sdc]
+  set lines [split [read $input] \n]
   close $input
-  set model_sdc $handoff_dir/helena_chn.$mode.model.sdc
+  set model_sdc $handoff_dir/$name.model.sdc
   set output [open $model_sdc w]
-  foreach line [split $text \n] {
+  foreach line $lines {
     if {![regexp {^(set_driving_cell|create_generated_clock|set_input_delay|set_output_delay) } $line]} {
       puts $output $line
     }
@@ -126,25 +156,38 @@ if {$step eq "model"} {
   read_sdc $model_sdc
   set_propagated_clock [all_clocks]
 
-  set model $handoff_dir/helena_chn_${mode}_$corner.lib
-  write_timing_model -library_name helena_chn_${mode}_$corner -cell_name helena_chn $model
-
-  # List the input checks that the model holds
+  set model $handoff_dir/$name.lib
+  write_timing_model -library_name $name -cell_name helena_chn $model
   set input [open $model]
   set lines [split [read $input] \n]
   close $input
+
+  # List the input checks, their constraint tables and the resets' checks
   set pin ""
-  set clock ""
+  set type ""
   set checks {}
+  set tables 0
+  set reset_checks 0
   foreach line $lines {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {related_pin : "([^"]+)"} $line -> clock
-    if {[regexp {timing_type : (setup|hold)_rising} $line -> check]} {
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+    }
+    regexp {timing_type : (\w+);} $line -> type
+    if {$type ni {setup_rising hold_rising}} continue
+    if {[string match "*timing_type*" $line]} {
       dict set checks $pin $clock 1
+      if {$pin in {rst_n fe_rst_n ring_rst_n}} {
+        incr reset_checks
+      }
+    }
+    if {[regexp {^\s*(rise|fall)_constraint\(} $line]} {
+      incr tables
     }
   }
 
-  # Measure what the derates take from each port's worst path
+  # Measure what the derates take from each check's worst path
   #
   # The writer sets the SDC's derates aside, so its input checks come from
   # nominal delays. Each check gets the slack that the derates take from the
@@ -176,111 +219,76 @@ if {$step eq "model"} {
   unset_timing_derate
   set nominal [port_slacks $checks]
 
-  # Rewrite the model with derated checks
+  # Edit the model
   #
-  # The writer types every input check as setup or hold. In shift the
-  # resets bypass their synchronizers and end on the flops' reset pins, so
-  # their checks are recovery and removal, and the chip's timer reports
-  # them as such only with that type.
-  #
-  # The forwarded clock's arcs become combinational. The writer gives
-  # east_clk clock-to-output arcs, and a generated clock on that pin then
-  # takes the falling edge's arc, whose rise has a negative delay. Its
-  # rise is kept from the rising edge and its fall from the falling edge.
+  # Every check's scalar value takes its derate cost. In shift the resets
+  # bypass their synchronizers and end on the flops' reset pins, so their
+  # checks become recovery and removal, the type under which the chip's
+  # timer reports them. The forwarded clock's two edge arcs become
+  # combinational: the writer gives east_clk clock-to-output arcs, and a
+  # generated clock on that pin would then take the falling edge's arc,
+  # whose rise has a negative delay. The rise is kept from the rising edge
+  # and the fall from the falling edge, so two tables of each arc go.
+  set counts {derated 0 retyped 0 combinational 0 dropped 0}
   set pin ""
-  set check ""
-  set retyped 0
-  set retimed 0
-  set skipping 0
+  set type ""
+  set dropping 0
   set output [open $model w]
   foreach line $lines {
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
-    if {$pin eq "east_clk"} {
-      regexp {timing_type : (rising|falling)_edge} $line -> edge
-      if {[regexp {^\s*(cell|rise|fall)_?(rise|fall)?(_transition)?\(} $line]} {
-        set rising [regexp {cell_rise|rise_transition} $line]
-        set skipping [expr {$rising != ($edge eq "rising")}]
-      }
-      if {$skipping} {
-        if {[regexp {^\s*\}\s*$} $line]} {
-          set skipping 0
-        }
-        continue
-      }
-      if {[regsub {timing_type : (rising|falling)_edge;} $line {timing_sense : positive_unate;} line]} {
-        incr retimed
-      }
-    }
-    if {[string match "*timing()*" $line]} {
-      set check ""
-    }
     regexp {related_pin : "([^"]+)"} $line -> clock
-    regexp {timing_type : (setup|hold)_rising} $line -> check
-    if {$check ne "" && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);.*)$} $line -> head value tail]} {
-      set side [expr {$check eq "setup" ? "max" : "min"}]
+    if {[regexp {^\s*timing\(\)} $line]} {
+      set type ""
+    }
+    regexp {timing_type : (\w+);} $line -> type
+
+    # Derate a check
+    if {$type in {setup_rising hold_rising} && [regexp {^(\s*values\(")([-0-9.eE+]+)("\);)$} $line -> head value tail]} {
+      set side [expr {$type eq "setup_rising" ? "max" : "min"}]
       if {![dict exists $derated $pin $clock $side] || ![dict exists $nominal $pin $clock $side]} {
-        error "no $side path from $pin to $clock for its $check check"
+        error "no $side path from $pin to $clock for its check"
       }
       set taken [expr {[dict get $nominal $pin $clock $side] - [dict get $derated $pin $clock $side]}]
       set line [format "%s%.5f%s" $head [expr {$value + $taken}] $tail]
+      dict incr counts derated
     }
+
+    # Retype a reset check
     if {$mode eq "shift" && $pin in {rst_n fe_rst_n ring_rst_n}} {
-      set typed [string map {setup_rising recovery_rising hold_rising removal_rising} $line]
-      if {$typed ne $line} {
-        incr retyped
+      if {[regsub {timing_type : setup_rising;} $line {timing_type : recovery_rising;} line] ||
+          [regsub {timing_type : hold_rising;} $line {timing_type : removal_rising;} line]} {
+        dict incr counts retyped
       }
-      set line $typed
+    }
+
+    # Make a forwarded clock arc combinational
+    if {$pin eq "east_clk"} {
+      if {[regsub {timing_type : (rising|falling)_edge;} $line {timing_sense : positive_unate;} line]} {
+        dict incr counts combinational
+      }
+      if {[regexp {^\s*(cell|rise|fall)_?(rise|fall)?(_transition)?\(} $line table]} {
+        set rising [regexp {rise} $table]
+        set dropping [expr {$rising != ($type eq "rising_edge")}]
+        dict incr counts dropped $dropping
+      }
+      if {$dropping} {
+        if {[regexp {^\s*\}\s*$} $line]} {
+          set dropping 0
+        }
+        continue
+      }
     }
     puts $output $line
   }
   close $output
-  if {$retimed != 2} {
-    error "made $retimed east_clk arcs combinational, 2 expected"
-  }
-  if {$mode eq "shift" && $retyped < 6} {
-    error "typed $retyped reset checks as recovery or removal, at least 6 expected"
-  }
-  puts "Wrote the $mode model at $corner"
 
-  # Write the abstract, with met5 open beside the core
-  #
-  # The bloated obstruction covers the whole die on every layer. The chip
-  # joins the met5 straps at their ends on the core's west and east edges,
-  # so the met5 obstruction is cut back to the core's width to let its
-  # straps in.
-  if {$mode eq "func" && $corner eq "tt_025C_1v80"} {
-    set abstract $handoff_dir/helena_chn.lef
-    write_abstract_lef -bloat_occupied_layers $abstract
-    set block [ord::get_db_block]
-    set core [$block getCoreArea]
-    set units [$block getDbUnitsPerMicron]
-    set input [open $abstract]
-    set lines [split [read $input] \n]
-    close $input
-    set layer ""
-    set obstruction 0
-    set cut 0
-    set edited {}
-    foreach line $lines {
-      if {[regexp {^\s*OBS\s*$} $line]} {
-        set obstruction 1
-      } elseif {[regexp {^\s*END\s*$} $line]} {
-        set obstruction 0
-      }
-      regexp {^\s*LAYER (\S+) ;} $line -> layer
-      if {$obstruction && $layer eq "met5" && [regexp {^(\s*RECT\s+)\S+ (\S+) \S+ (\S+) ;$} $line -> head low high]} {
-        set line [format "%s%.3f %s %.3f %s ;" $head [expr {double([$core xMin]) / $units}] $low \
-          [expr {double([$core xMax]) / $units}] $high]
-        incr cut
-      }
-      lappend edited $line
+  # Hold every edit to its expected count
+  set expected [list derated $tables retyped [expr {$mode eq "shift" ? $reset_checks : 0}] \
+    combinational 2 dropped 4]
+  foreach {edit count} $expected {
+    if {[dict get $counts $edit] != $count} {
+      error "$name: [dict get $counts $edit] edits of kind '$edit', $count expected"
     }
-    set output [open $abstract w]
-    puts -nonewline $output [join $edited \n]
-    close $output
-    if {$cut != 1} {
-      error "cut back $cut met5 obstructions, 1 expected"
-    }
-    puts "Wrote the abstract"
   }
+  puts "Wrote the $mode model at $corner, edits: $counts"
 }
