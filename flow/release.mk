@@ -1,6 +1,6 @@
 # Release: hand-off views, reports and checks of the signed-off database
 
-.PHONY: release release-steps release-model-views delivered-timing
+.PHONY: release release-steps release-views release-model-views delivered-timing
 
 HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
@@ -33,7 +33,7 @@ release-steps:
 	scripts/release_inputs.sh --signoff $(SIGNOFF_OUT) $(SIGNED_INPUTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/reports $(LOG_DIR)
-	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) release-views
 	$(MAKE) --no-print-directory lane-skew 2>&1 | tee $(HANDOFF_DIR)/reports/lane_skew.txt
 	$(MAKE) --no-print-directory clock-report 2>&1 | tee $(HANDOFF_DIR)/reports/clock_report.txt
 	$(MAKE) --no-print-directory latency 2>&1 | tee $(HANDOFF_DIR)/reports/latency.txt
@@ -43,6 +43,8 @@ release-steps:
 	scripts/release_inputs.sh --signoff $(SIGNOFF_OUT) $(SIGNED_INPUTS) \
 	  $(HANDOFF_DIR)/helena_chn.odb=$(FLOW_DIR)/final.odb $(HANDOFF_DIR)/helena_chn.gds=$(FLOW_DIR)/final.gds
 	scripts/release_manifest.sh --signoff $(SIGNOFF_OUT) $(HANDOFF_DIR) $(HANDOFF_FILES)
+
+release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # Copies of the signed-off layout and parasitics
 $(HANDOFF_DIR)/helena_chn.odb:
