@@ -28,18 +28,21 @@ release:
 	  exit 1; \
 	fi
 
-# Every step in order, from an empty folder
+# Every step in order, from an empty folder. The reports take the signed-off
+# database as it stands, since -o keeps make from rebuilding it after a flow
+# script has changed since sign-off.
+RELEASE_MAKE := $(MAKE) --no-print-directory -o $(FLOW_DIR)/final.odb
 release-steps:
 	scripts/release_inputs.sh --signoff $(SIGNOFF_OUT) $(SIGNED_INPUTS)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/reports $(LOG_DIR)
 	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) release-views
-	$(MAKE) --no-print-directory lane-skew 2>&1 | tee $(HANDOFF_DIR)/reports/lane_skew.txt
-	$(MAKE) --no-print-directory clock-report 2>&1 | tee $(HANDOFF_DIR)/reports/clock_report.txt
-	$(MAKE) --no-print-directory latency 2>&1 | tee $(HANDOFF_DIR)/reports/latency.txt
-	$(MAKE) --no-print-directory release-model-views
-	$(MAKE) --no-print-directory model-check HANDOFF_DIR=$(MODEL_VIEWS) 2>&1 | tee $(HANDOFF_DIR)/reports/model_check.txt
-	$(MAKE) --no-print-directory delivered-timing 2>&1 | tee $(HANDOFF_DIR)/reports/delivered_timing.txt
+	$(RELEASE_MAKE) lane-skew 2>&1 | tee $(HANDOFF_DIR)/reports/lane_skew.txt
+	$(RELEASE_MAKE) clock-report 2>&1 | tee $(HANDOFF_DIR)/reports/clock_report.txt
+	$(RELEASE_MAKE) latency 2>&1 | tee $(HANDOFF_DIR)/reports/latency.txt
+	$(RELEASE_MAKE) release-model-views
+	$(RELEASE_MAKE) model-check HANDOFF_DIR=$(MODEL_VIEWS) 2>&1 | tee $(HANDOFF_DIR)/reports/model_check.txt
+	$(RELEASE_MAKE) delivered-timing 2>&1 | tee $(HANDOFF_DIR)/reports/delivered_timing.txt
 	scripts/release_inputs.sh --signoff $(SIGNOFF_OUT) $(SIGNED_INPUTS) \
 	  $(HANDOFF_DIR)/helena_chn.odb=$(FLOW_DIR)/final.odb $(HANDOFF_DIR)/helena_chn.gds=$(FLOW_DIR)/final.gds
 	scripts/release_manifest.sh --signoff $(SIGNOFF_OUT) $(HANDOFF_DIR) $(HANDOFF_FILES)
