@@ -99,8 +99,8 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0 router violations; kit DRC and LVS clean; 0 antenna nets
      - 616,688 um2 of cells, die 6.71 mm2
    * - Release target on the release 1.0 build (`release_target.rst`)
-     - 7f416c1
-     - hand-off built and checked, 16 min 41 s
+     - 580d602
+     - hand-off built and checked, 14 min 39 s
      - +0.409 (func, ss, delivered netlist, SPEF and SDC, equal to sign-off)
      - not measured
      - +0.053 (func and shift, ff, equal to sign-off)

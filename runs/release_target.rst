@@ -1,15 +1,15 @@
 Release target on the release 1.0 build
 =======================================
 
-``make release`` ran in a checkout of 7f416c1 with no local change, on a copy of the release 1.0 build: the
-routed database of 2568f66 and the output of its sign-off run (SIGNOFF PASS), with sign-off's
-parasitics. The view sessions ran three at a time on one thread each, and the reports and checks
-one after another on two threads. It ended::
+``make release`` ran in a checkout of 580d602 with no local change, on a copy of the release 1.0
+build: the routed database of 2568f66 and the output of its sign-off run (SIGNOFF PASS), with
+sign-off's parasitics. The view sessions ran three at a time on one thread each, and the reports
+and checks one after another on two threads. It ended::
 
-    release manifest: commit 7f416c19b5cd1433fbff7ce2adae59dbf2c3923f, tree clean, sign-off PASS
+    release manifest: commit 580d602bf96546c3b7c39bbd08f98faad85c9ac7, tree clean, sign-off PASS
     release manifest: 31 files in build/handoff/manifest.txt
     RELEASE MANIFEST PASS
-    make release: passed in 1001 s, manifest build/handoff/manifest.txt
+    make release: passed in 879 s, manifest build/handoff/manifest.txt
 
 .. list-table::
    :header-rows: 1
@@ -19,24 +19,26 @@ one after another on two threads. It ended::
    * - Sign-off inputs, copies of the database, GDS and SPEF
      - 2 s
    * - DEF, netlist, abstract, six SDC and six models (13 sessions)
-     - 4 min 22 s
+     - 4 min 11 s
    * - ``make lane-skew``
-     - 3 min 17 s
+     - 2 min 29 s
    * - ``make clock-report``
-     - 3 min 0 s
+     - 2 min 42 s
    * - ``make latency``
      - 21 s
    * - ``make model-check``
-     - 4 min 43 s
+     - 3 min 45 s
    * - ``make delivered-timing``
-     - 53 s
+     - 1 min 6 s
    * - Inputs again, manifest
      - 3 s
    * - Total
-     - 16 min 41 s
+     - 14 min 39 s
 
-The lane-skew report runs the three clock-report sessions again for its own figures, so about
-3 min of the total is repeated work.
+An earlier passing run of 7f416c1, which differs only in how make is called for the views and
+reports, took 16 min 41 s on the same build and gave the same figures. The lane-skew report runs
+the three clock-report sessions again for its own figures, so about 2.5 min of the total is
+repeated work.
 
 Constraints
 -----------
