@@ -85,7 +85,7 @@ if {$step eq "constraints"} {
     dict set pins $clock $pin
   }
 
-  # Replace the calls and drop the helper
+  # Replace the calls and drop the line that sources sdc.tcl
   set input [open $source_sdc]
   set text [string trimright [read $input] \n]
   close $input
@@ -96,11 +96,11 @@ if {$step eq "constraints"} {
     lappend notes [format "# %s: %s, mean arrival %.3f ns" $clock $pin [mean_clock_arrival $clock]]
   }
   set lines [split [string map $words $text] \n]
-  set helper [lsearch -all -regexp $lines {^source \S+/sdc\.tcl$}]
-  if {[llength $helper] != 1} {
-    error "$source_sdc sources the arrival helper [llength $helper] times, once expected"
+  set sourcing [lsearch -all -regexp $lines {^source \S+/sdc\.tcl$}]
+  if {[llength $sourcing] != 1} {
+    error "$source_sdc sources sdc.tcl [llength $sourcing] times, once expected"
   }
-  set lines [lreplace $lines $helper $helper]
+  set lines [lreplace $lines $sourcing $sourcing]
   set left [lsearch -all -inline -regexp $lines {at_mean_arrival|mean_clock_arrival}]
   if {[llength $left]} {
     error "$mode at $corner: unresolved line: [lindex $left 0]"
