@@ -41,12 +41,19 @@ $(SUM_DIR)/%.md5: % FORCE
 sums = $(addprefix $(SUM_DIR)/,$(addsuffix .md5,$(1)))
 
 # Run-time SRAM views
-# The flow's Liberty copy drops the 0.04 ns input slew limit, which no cell
-# meets at the slow corner and which would stop repair_design. Sign-off keeps
-# the kit's view and holds those pins to the SDC's limit instead.
+# The flow's Liberty copy holds every SRAM input to the block's own slew
+# limit in place of the view's 0.04 ns on addr0, addr1 and wmask0, which no
+# cell meets at the slow corner and which would stop repair_design. Each
+# edit is counted, so a changed view stops here.
+SRAM_INPUT_SLEW := 0.25
 $(SRAM_LIB): $(SRAM_KIT_LIB)
 	@mkdir -p $(dir $@)
-	sed '/max_transition *: *0\.04 *;/d' $< > $@
+	awk -v limit=$(SRAM_INPUT_SLEW) ' \
+	  /max_transition *: *0\.04 *;/ { dropped++; next } \
+	  /direction *: *input *;/ { print; print "        max_transition : " limit " ;"; added++; next } \
+	  { print } \
+	  END { if (dropped != 3 || added != 9) { print "SRAM view: dropped " dropped + 0 " of 3 limits, set " added + 0 " of 9" > "/dev/stderr"; exit 1 } }' \
+	  $< > $@
 
 # The LEF copy gives every input pin a gate area, so that antenna repair
 # protects the nets into the macro.

@@ -39,8 +39,9 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
-# Slew limit for the whole design. It also stands for the SRAM's 0.04 ns
-# input limit, which no cell meets at the slow corner.
+# Slew limit for the whole design. The SRAM inputs are held to 0.25 ns by
+# the flow's copy of the SRAM view instead, because the timer here takes no
+# slew limit on a pin, and the macro pin report checks them.
 set_max_transition 1.0 [current_design]
 
 # Budgets counted from the mean clock arrival at the registers

@@ -835,17 +835,47 @@ The macro is 99 gcells wide, so its west and east edges are on the grid too.
 
 The inner gaps are 69.0 um (10 gcells) and the row ends 69.46 um (west) and 66.24 um (east). The
 strips, the gaps and the row ends hold rows for repeaters: every macro input on the far edge or a
-side edge gets a buffer beside its pin, and repair puts the buffers of the long wires there. Soft
-blockages keep global placement out of the macro rows, so no flop and no gated clock is placed
-there. Each gap carries at most 53 macro nets, against 145 to 150 vertical tracks on met2 and
-met4 after the global-route adjustment, and the floorplan check holds that share under half.
+side edge gets a buffer beside its pin in these rows, and repair puts the buffers of the long wires
+there. The inputs on the near edge (``addr1[0]``, ``addr1[1]``) get theirs at the edge of the band.
+Soft blockages keep global placement out of the macro rows, so no flop and no gated clock is placed
+there. Each gap carries at most 53 macro nets, against 145 to 150 vertical tracks on met2 and met4
+after the global-route adjustment, and the floorplan check holds that share under half.
 
-The macro has a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate it by 10%, and
+The macro has a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate its delay
+arcs by 10% (``-cell_delay``), which leaves its setup and hold checks at the view's values, and
 every timing figure on a macro path is an estimate. In that view read data leave ``dout1`` 0.38
 to 0.53 ns after the falling edge of ``clk1``, and ``dout1`` may carry 27.6 fF, so a read leaves
 a little under half a period to the read-data flop (estimate). The read-data flops of the engine
 and the spectrum unit therefore sit next to the port 1 pins. The write inputs come from flops in
 the band through the gaps and have a full period.
+
+Macro input slew
+~~~~~~~~~~~~~~~~
+
+The view gives its setup, hold and clock-to-output arcs for input slews of 1.25 to 40 ps only, with
+the same value across that range. It limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which
+no kit cell drives at ss, and every other input to 0.5 ns. Any slower edge is an extrapolation, so
+every macro input, clocks included, is held to a limit of the block's own:
+
+    macro input slew limit = 0.25 ns, at every corner
+
+The macro times an input from the 50% point of its edge, but its own first gate switches somewhere
+between 20% and 80% of the swing. On a ramp with a 20% to 80% slew s (the kit's measure), those
+points lie s/2 before and after the 50% point, so a slow edge can move the real setup or hold by up
+to half the slew. At the limit that is 0.125 ns, and the setup and hold slack at every macro input
+must therefore be at least 0.125 ns at every corner. The view measures slew from 10% to 90%, in
+which 0.25 ns reads as 0.33 ns, below its own 0.5 ns.
+
+The buffering meets the limit with margin. Every input has a ``buf_2`` beside its pin, which drives
+the 6.9 fF pin and a short stub, about 10 to 15 fF in all, with 0.10 to 0.13 ns of slew at ss from
+the kit's tables. The clock tree of release 1.0 (commit 2568f66) reaches ``clk0`` and ``clk1`` with
+at most 0.12 ns at ss.
+
+The flow's copy of the view (``make views``) sets 0.25 ns on all nine inputs in place of the
+view's limits, so repair holds every stage to it. The timer here takes no slew limit on a pin, so
+the constraints keep only the design-wide 1.0 ns, and sign-off holds ``addr0``, ``addr1`` and
+``wmask0`` to that figure and the other inputs to the view's 0.5 ns. ``make macro-pins`` checks the
+0.25 ns limit and the 0.125 ns of setup and hold slack on sign-off's parasitics at ss, tt and ff.
 
 Middle band
 ~~~~~~~~~~~
