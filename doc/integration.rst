@@ -86,6 +86,10 @@ reports and checks also have targets of their own, which write to ``build/checks
    * - ``delivered_timing.txt``
      - ``make delivered-timing``
      - the delivered netlist, parasitics and constraints timed alone, against sign-off
+   * - ``macro_pins.txt``
+     - ``make macro-pins``
+     - worst slew at each group of SRAM inputs, and the slack on the SRAM's own arcs, at each
+       corner on sign-off's parasitics
 
 ``make delivered-timing`` reads only ``helena_chn.v``, the corner's SPEF and the mode's SDC for
 that corner, with the kit's Liberty view of the corner and the kit's SRAM view, in an OpenSTA
@@ -105,10 +109,10 @@ Every kind of edit is counted against the checks, reset checks and arcs that the
 and the release stops on a difference, so that a check written as a table instead of a single
 value cannot keep its nominal figure unnoticed.
 
-The timing models and the model check read the flow's copy of the SRAM Liberty view, which drops
-the 0.04 ns input slew limit, and the SRAM LEF copy adds an antenna gate area to every input
-(``make views``). The constraints and the delivered timing read the kit's SRAM view, as sign-off
-does. Use the kit's own SRAM views at chip level.
+The timing models and the model check read the flow's copy of the SRAM Liberty view, which holds
+every input to 0.25 ns of slew in place of the view's own limits, and the SRAM LEF copy adds an
+antenna gate area to every input (``make views``). The constraints and the delivered timing read
+the kit's SRAM view, as sign-off does. Use the kit's own SRAM views at chip level.
 
 Pins
 ----
@@ -585,8 +589,40 @@ SRAM views
 ----------
 
 The SRAM macro has a typical Liberty view only (``TT_1p8V_25C``). The block reads it at every
-corner with a 10% derate on the macro's cells, so every figure that involves a macro, inside the
-block or in the timing models, is an estimate.
+corner with a 10% derate on the macro's delay arcs, so every figure that involves a macro, inside
+the block or in the timing models, is an estimate. The derate does not reach the macro's setup and
+hold checks, which stay at the view's values (0.103 ns of setup on every input).
+
+Every SRAM input is driven by a buffer beside its pin and held to 0.25 ns of slew, within which
+the specification bounds the error of the view's flat tables to 0.125 ns of setup or hold (Macro
+input slew). The table gives how far the macro's own arcs may grow at ss before a path fails: the
+worst setup slack, and that slack added to the arc that the path uses, taken at the path where the
+sum is least. A slow-corner view of the macro with slower arcs than these would fail the block.
+
+.. list-table:: SRAM paths at ss, release 1.0 layout (commit 2568f66), sign-off's parasitics, ``scripts/macro_pins.sh``
+   :header-rows: 1
+
+   * - Paths
+     - Worst slack
+     - Arc in the path
+     - Largest arc tolerated
+   * - Read address, ``addr1`` and ``csb1`` to the rising edge of ``clk1``
+     - +5.98 ns
+     - setup 0.103 ns
+     - setup 6.08 ns
+   * - Write inputs, ``addr0``, ``din0`` and ``csb0`` to the rising edge of ``clk0``
+     - +4.36 ns
+     - setup 0.103 ns
+     - setup 4.46 ns
+   * - Read data, falling edge of ``clk1`` to ``dout1``, half a cycle to the read-data flops
+     - +1.01 ns
+     - clock-to-output 0.51 ns (the view's 0.46 ns, derated)
+     - clock-to-output 1.47 ns
+
+``web0`` and ``wmask0`` are tied, so no path reaches them. The hold slack at the SRAM inputs is at
+least +0.19 ns at ff (``addr1[0]``), against the 0.125 ns that a slow edge may take. In that
+layout ``addr1[0]`` and ``addr1[1]`` had no buffer beside the pin and reached 0.53 ns of slew at
+ss, so its figures stand until the next sign-off run renews them.
 
 Known weaknesses
 ----------------

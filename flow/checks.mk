@@ -1,6 +1,6 @@
-# Own checks: latency, four-state, scan shift, clocks and lanes, floorplan
+# Own checks: latency, four-state, scan shift, clocks and lanes, macro pins, floorplan
 
-.PHONY: latency xcheck scan-shift clock-report check-routed signoff
+.PHONY: latency xcheck scan-shift clock-report macro-pins check-routed signoff
 
 latency:
 	scripts/latency_report.sh
@@ -13,6 +13,9 @@ scan-shift: $(FLOW_DIR)/final.odb
 
 clock-report: $(FLOW_DIR)/final.odb
 	scripts/clock_report.sh --spef-dir build/signoff/helena_chn/parasitics $(FLOW_DIR)/final.odb
+
+macro-pins: $(FLOW_DIR)/final.odb
+	scripts/macro_pins.sh --spef-dir build/signoff/helena_chn/parasitics $(FLOW_DIR)/final.odb
 
 check-routed: $(FLOW_DIR)/final.odb
 	CHECK_DATABASE=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -29,6 +32,7 @@ signoff: $(FLOW_DIR)/final.gds
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	$(MAKE) --no-print-directory lane-skew || failed="$$failed lane-skew"; \
+	$(MAKE) --no-print-directory macro-pins || failed="$$failed macro-pins"; \
 	$(MAKE) --no-print-directory check-routed || failed="$$failed check-routed"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: passed"
