@@ -182,15 +182,22 @@ module tb_helena;
   // East pins against east_clk
   // The constraints check each east lane against the east_clk edge that it leaves with (multicycle
   // setup 0, hold -1). That holds only while east_clk follows clk edge for edge and every lane
-  // changes with an east_clk rising edge and then holds until the next one. The core reset clears
-  // east_valid and east_frame at once, which is a reset path and not a launch, so it is left out.
-  realtime east_rise_time = -1.0;
-  int      east_rises = 0;
+  // changes with an east_clk rising edge and then holds until the next one. The checks stay on
+  // through core resets. The core reset clears east_valid and east_frame at once, which is a reset
+  // path and not a launch, so a fall of those two at the instant rst_n falls is the one change
+  // allowed away from an east_clk edge.
+  realtime     east_rise_time = -1.0;
+  realtime     reset_fall_time = -1.0;
+  int          east_rises = 0;
+  logic [37:0] east_lanes_last = '0;
 
   always @(posedge east_clk) begin
     east_rise_time = $realtime;
     east_rises++;
   end
+
+  always @(negedge rst_n)
+    reset_fall_time = $realtime;
 
   always @(east_clk) begin
     if (clk_count > 4)
@@ -206,17 +213,46 @@ module tb_helena;
   end
 
   always @(east_i or east_q or east_chan or east_valid or east_frame) begin
-    if (rst_n && clk_count > 4)
-      east_lanes_at_east_clk_rise : assert ($realtime == east_rise_time)
-        else fail($sformatf("east lanes changed %0.3f ns after the last rising edge of east_clk",
-                            $realtime - east_rise_time));
+    logic [37:0] lanes;
+    lanes = {east_i, east_q, east_chan, east_valid, east_frame};
+    if (clk_count > 4 && $realtime != east_rise_time)
+      east_lanes_at_east_clk_rise : assert ($realtime == reset_fall_time && !rst_n
+                                            && lanes[37:2] == east_lanes_last[37:2]
+                                            && (lanes[1:0] & ~east_lanes_last[1:0]) == 2'b00)
+        else fail($sformatf("east lanes changed from %h to %h %0.3f ns after the last rising edge of east_clk%s",
+                            east_lanes_last, lanes, $realtime - east_rise_time,
+                            rst_n ? "" : " with rst_n low"));
+    east_lanes_last = lanes;
   end
 
   always @(negedge clk) begin
-    if (rst_n && clk_count > 4)
+    if (clk_count > 4)
       east_clk_one_rise_per_cycle : assert (east_rises == 1)
-        else fail($sformatf("%0d rising edges of east_clk in one clk cycle", east_rises));
+        else fail($sformatf("%0d rising edges of east_clk in one clk cycle%s", east_rises,
+                            rst_n ? "" : " with rst_n low"));
     east_rises = 0;
+  end
+
+  // After a core reset east_valid stays low until a write of STREAM_EN is answered OK, which comes
+  // at least 88 cycles before the first valid block can leave.
+  bit stream_off_since_reset = 1'b1;
+
+  always @(negedge rst_n) begin
+    stream_off_since_reset = 1'b1;
+    #0.5;
+    if (clk_count > 4 && !rst_n)
+      east_low_at_reset : assert (!east_valid && !east_frame)
+        else fail($sformatf("east_valid %b, east_frame %b 0.5 ns after rst_n fell", east_valid, east_frame));
+  end
+
+  always @(posedge east_valid or posedge east_frame) begin
+    if (clk_count > 4) begin
+      east_low_in_reset : assert (rst_n)
+        else fail($sformatf("east_valid %b, east_frame %b rose while rst_n is low", east_valid, east_frame));
+      east_low_until_enable : assert (!stream_off_since_reset)
+        else fail($sformatf("east_valid %b, east_frame %b rose after a core reset before STREAM_EN was written",
+                            east_valid, east_frame));
+    end
   end
 
   // irq in each clk cycle, to place its changes between a request and its answer

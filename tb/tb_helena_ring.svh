@@ -153,6 +153,9 @@
             fail($sformatf("ring byte %0d of packet %0d: expected %h, seen %h (sent %h)", j, id,
                            slot_byte[s], ring_out, sent[id]));
           seen[id][63 - 8 * j -: 8] = ring_out;
+          if (j == 1 && ring_out[7:4] == ST_OK && sent[id][63:48] == {8'd0, ST_PENDING, CMD_WRITE}
+              && sent[id][47:32] == A_CONTROL && sent[id][0])
+            stream_off_since_reset = 1'b0;
         end
       end else if (ring_out_valid) begin
         fail($sformatf("packet %0d was dropped at byte 0 but byte %0d left the node", id, j));

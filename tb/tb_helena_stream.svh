@@ -48,6 +48,7 @@
   int          blocks_checked = 0;
   int          blocks_unchecked = 0;
   int          first_valid_count = 0;
+  int          first_valid_cycle = 0;
   int          first_valid_file = 0;
   int          first_valid_case = 0;
   int          last_file = 0;
@@ -382,6 +383,7 @@
     // first block after a realignment
     if (!east_in_run) begin
       first_valid_count++;
+      first_valid_cycle = east_block_cycle[0];
       first_valid_file = block_file[chosen % HISTORY];
       first_valid_case = block_case[chosen % HISTORY];
     end
@@ -452,13 +454,6 @@
     end
   end
 
-  // the core reset clears east_valid at once, without a clk edge
-  always @(negedge rst_n) begin
-    #0.5;
-    if (check_on && !rst_n && east_valid)
-      fail("east_valid still high 0.5 ns after rst_n fell");
-  end
-
   // wait for the next first valid block, or fail after max_cycles
   task automatic wait_first_valid(input int count_before, input int max_cycles, output bit seen);
     int start;
@@ -513,9 +508,34 @@
     end
   endtask
 
+  // Set STREAM_EN and wait for the first valid block. The write lands at the register file 13 or 14
+  // cycles after the node takes its last byte (ring edge E + 2, then clk edge 5), and the stream
+  // aligns to the next slot 0 that reaches the FIFO read register, 0 to 15 cycles later. Channel 0
+  // of the TAPS-th aligned block then leaves 16 x (TAPS - 1) + 40 cycles after that block's slot 0.
+  task automatic stream_enable(output bit seen);
+    int request_cycle;
+    int answer_cycle;
+    int mark;
+    int delay;
+    int low;
+    int high;
+    mark = first_valid_count;
+    reg_write_timed(A_CONTROL, control_reg | STREAM_EN, request_cycle, answer_cycle);
+    control_reg = (control_reg | STREAM_EN) & 32'h7;
+    wait_first_valid(mark, 1200, seen);
+    if (!seen)
+      return;
+    delay = first_valid_cycle - request_cycle;
+    low = 13 + 16 * (taps - 1) + 40;
+    high = 14 + 15 + 16 * (taps - 1) + 40;
+    note($sformatf("first valid channel 0 %0d cycles after the node took the STREAM_EN write", delay));
+    if (delay < low || delay > high)
+      fail($sformatf("first valid channel 0 %0d cycles after the STREAM_EN write reached the node, expected %0d to %0d",
+                     delay, low, high));
+  endtask
+
   // enable the stream from a block of a case and wait for valid output
   task automatic stream_start(input int slot, input int block);
-    int mark;
     bit seen;
     if (control_reg[0]) begin
       set_control(control_reg & ~STREAM_EN);
@@ -524,9 +544,7 @@
     stream_jump(slot, block);
     stream_break = 1'b0;
     check_on = 1'b1;
-    mark = first_valid_count;
-    set_control(control_reg | STREAM_EN);
-    wait_first_valid(mark, 1200, seen);
+    stream_enable(seen);
     if (seen)
       note($sformatf("stream valid from file block %0d of %s, latency %0d cycles", first_valid_file,
                      case_name[first_valid_case], latency_last));
@@ -540,7 +558,6 @@
     logic [31:0] data;
     bit lost;
     bit seen;
-    int mark;
     if (control_reg[0]) begin
       set_control(control_reg & ~STREAM_EN);
       stream_break = 1'b1;
@@ -556,9 +573,7 @@
     stream_jump(slot, block);
     stream_break = 1'b0;
     check_on = 1'b1;
-    mark = first_valid_count;
-    set_control(control_reg | STREAM_EN);
-    wait_first_valid(mark, 1200, seen);
+    stream_enable(seen);
     start = capture_file;
     note($sformatf("sweep capture begins at file block %0d of %s", start, case_name[slot]));
   endtask

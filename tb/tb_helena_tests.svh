@@ -863,9 +863,7 @@
     coef_write_all();
     stream_jump(1, 0);
     stream_break = 1'b0;
-    mark = first_valid_count;
-    set_control(control_reg | STREAM_EN);
-    wait_first_valid(mark, 1200, seen);
+    stream_enable(seen);
     wait_blocks(48);
     expect_sticky_clear("after the reload");
 
