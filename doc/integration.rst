@@ -265,7 +265,8 @@ reset and can execute the last request again (found by analysis, not simulated).
    * - ``rst_n``
      - Returns every core register to its reset value, empties the report queue and ends any
        sweep. Both ends of the crossing FIFO and of the register bridge restart, and
-       ``east_valid`` is low until the stream has realigned. Coefficients, snapshot and spectrum
+       ``east_valid`` is low until ``STREAM_EN`` is set again and the stream has realigned.
+       Coefficients, snapshot and spectrum
        memories keep their contents. Ring packets for this node get status RESET meanwhile.
    * - ``fe_rst_n``
      - Resets the FIFO's write side, and the read side restarts with it. The stream realigns once
@@ -278,6 +279,23 @@ In functional mode the constraints bound the wire from each reset pin to its syn
 (12.5 ns for ``rst_n`` and ``fe_rst_n``, 50 ns for ``ring_rst_n``) and check no hold on it. In
 shift mode ``test_mode`` bypasses the synchronizers, so the resets reach the flops directly and
 are timed as inputs of their chain's clock, with recovery and removal checks.
+
+East receiver during a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``east_clk`` keeps running through every reset for as long as ``clk`` runs. ``rst_n`` clears
+``east_valid`` and ``east_frame`` asynchronously, a few nanoseconds after its fall at the pin, at
+any phase of ``east_clk``. This is the one change at the east port that does not come with a
+rising edge of ``east_clk``, and it is always a fall. Your receiver can see a runt on either lane
+in that cycle, and a block that ends before channel 15. Reset your receiving logic with the same
+``rst_n``, or sample ``east_valid`` through a synchronizer stage, and drop a block that ends
+early. ``east_i``, ``east_q`` and ``east_chan`` are not reset and carry nothing until the first
+valid block.
+
+``rst_n`` clears ``STREAM_EN``, so the stream stays off after the reset until your software sets
+it again, and the first valid block follows that write by a fixed number of cycles. The interface
+document gives the delay of the fall, that count and the rest of the rule under East port across a
+core reset.
 
 Modes and constraints
 ---------------------
@@ -552,11 +570,12 @@ whole die.
 The static IR drop is held to 3% of each rail, with 5 mW for each macro. Drops add across the
 levels of a hierarchy, so the 3% is shared between your grid and the block. The block's own share
 is its drop with the supply fed only at both ends of every met5 strap, at the west and east core
-edges: 0.44% on VDD and 0.46% on VSS (8.3 mV at 1.80 V, worst near the clock trunk below the
-north row's centre gap), from sign-off's static analysis of the release layout with 151.35 mW
-on the workload. That leaves 2.5% of each rail for your grid up to the strap ends. If your grid can reach only one
-end of each strap, the block's share grows to roughly four times as much, and you must then feed
-both ends.
+edges. Sign-off's static analysis of the release layout ran at the typical corner's 1.80 V with
+151.35 mW on the workload and found 7.9 mV on VDD and 8.3 mV on VSS, worst near the clock trunk
+below the north row's centre gap. That is 0.44% and 0.46% of 1.80 V, or 0.49% and 0.52% of the
+slow corner's 1.60 V. That leaves about 2.5% of each rail for your grid up to the strap ends. If
+your grid can reach only one end of each strap, the block's share grows to roughly four times as
+much, and you must then feed both ends.
 
 Scan
 ----

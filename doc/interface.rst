@@ -408,8 +408,9 @@ behind it is in reset.
    * - ``rst_n``
      - Returns every register to its reset value, empties the report queue, ends any sweep and
        restarts the accumulation, so the next sweep is a first sweep. Restarts both ends of the
-       crossing FIFO and of the register bridge. ``east_valid`` is low. Coefficients, the snapshot
-       and the spectrum memories keep their contents. Ring packets for this node get RESET.
+       crossing FIFO and of the register bridge. ``east_valid`` and ``east_frame`` are low (see
+       East port across a core reset). Coefficients, the snapshot and the spectrum memories keep
+       their contents. Ring packets for this node get RESET.
    * - ``fe_rst_n``
      - Resets the write side of the crossing FIFO, and the read side restarts with it. The stream
        realigns once the reset ends. No sticky status bit is set, and settings, sweeps and
@@ -426,6 +427,53 @@ request for this node within 8 ``ring_clk`` cycles gets either RESET or a normal
 
 After ``fe_rst_n`` or ``rst_n`` rises, the stream aligns to the next ``fe_frame`` once the FIFO
 has started.
+
+East port across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``east_clk`` is ``clk`` passed through the core tree and a matched delay, so it runs whenever ``clk`` runs, with ``rst_n``
+low or high. No reset adds, removes or shortens an edge of ``east_clk``, and it rises exactly once
+in every ``clk`` cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - ``east_valid``, ``east_frame``
+     - ``east_i``, ``east_q``, ``east_chan``
+   * - ``rst_n`` falls
+     - Fall at once, at any phase of ``east_clk``, if they were high: 2.4 ns (ff) to 7.5 ns (ss)
+       after the fall at the ``rst_n`` pin
+     - Unchanged
+   * - ``rst_n`` low
+     - Low
+     - Not reset. They change only at rising edges of ``east_clk`` and carry no information.
+   * - ``rst_n`` high, until a write sets ``STREAM_EN``
+     - Low. The release passes the reset synchronizer on ``clk`` and moves no east lane.
+     - As while ``rst_n`` is low
+   * - From the write of ``STREAM_EN`` on
+     - Channel 0 of the first valid block, with ``east_frame`` high, leaves 16 x TAPS + 24 to
+       16 x TAPS + 39 ``clk`` cycles after the write lands in ``CONTROL`` (88 to 103 at TAPS = 4),
+       once the crossing FIFO is running
+     - Valid with ``east_valid``
+
+Outside the fall at the start of a core reset, every east lane changes only at a rising edge of
+``east_clk``. That fall is asynchronous to ``east_clk``, so in the cycle in which ``rst_n`` falls
+you can see a shortened high pulse (a runt) on ``east_valid`` or ``east_frame``. A flop that
+samples either lane in that cycle can go metastable, and the block in progress ends early, after a
+channel other than 15. You must therefore discard a block that ends early, and either reset your
+receiving logic with the same ``rst_n`` or give the flop that samples ``east_valid`` a
+synchronizer stage. The delays in the table come from static timing of the release 1.0 layout
+(commit 2568f66) on sign-off's parasitics, with the constraints' ``buf_4`` driving ``rst_n``. In
+a four-state simulation ``east_i`` and ``east_q`` can be unknown from power-on until the first
+valid block.
+
+A core reset clears ``CONTROL``, so ``east_valid`` stays low after ``rst_n`` rises until you set
+``STREAM_EN`` again, however long that takes. The crossing FIFO runs again about 26 ``clk``
+cycles after ``rst_n`` rises. If ``STREAM_EN`` lands before that, the stream aligns to the first
+``fe_frame`` that the FIFO delivers, and the first valid block comes correspondingly later. A
+front-end reset alone does not touch the east flops, so ``east_valid`` then falls at the end of
+the last block that entered the filter whole, after channel 15.
 
 Requests across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

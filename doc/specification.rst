@@ -181,6 +181,56 @@ is taken from the first register of the delay line. The latency check
 core and three front-end resets, at ``fe_clk`` phases from 0.4 to 12.1 ns. That leaves 8 cycles
 of the 48 allowed.
 
+Sign-off records a second count from the testbench, ``bench_port_latency_cycles``, which is 51 in
+release 1.0. The testbench counts it at the ports, from the last ``clk`` edge before the ``fe_clk``
+edge that captures a sample to the ``clk`` edge that puts the sample's channel on the east pins.
+It therefore adds the capture and the crossing to the 40 cycles above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Capture flop to the FIFO write, at the next ``fe_clk`` edge
+     - 1
+   * - Write pointer through its three-flop synchronizer into ``clk``
+     - 3
+   * - Words ahead in the FIFO, which the read side holds at 7 seen in steady running
+     - 7
+   * - FIFO read register to the east pins, as above
+     - 40
+   * - Total
+     - 51
+
+In time, the capturing ``fe_clk`` edge falls anywhere in the period after that first ``clk``
+edge, so the delay from it to the east pins is 50 to 51 periods. The 11 cycles of the crossing can differ by one from one start of the FIFO to the
+next (see Crossing FIFO), and the testbench fails a run in which the count moves by more.
+
+First valid block
+^^^^^^^^^^^^^^^^^
+
+The filter aligns to the first slot 0 that is in the FIFO read register in a cycle with
+``STREAM_EN`` set. If that word is loaded at ``clk`` edge t0, channel 0 of its block reaches the
+east pins at edge t0 + 40, and the first block marked valid is the TAPS-th aligned one, whose
+channel 0 leaves at t0 + 16 x (TAPS - 1) + 40. Slot 0 comes round every 16 cycles, so with the
+FIFO running t0 lies 0 to 15 cycles after the edge at which the write lands in ``CONTROL``. The
+first valid channel 0 therefore leaves 16 x TAPS + 24 to 16 x TAPS + 39 cycles after that edge,
+88 to 103 at TAPS = 4.
+
+The register file takes a ring write at the 5th ``clk`` edge after the request toggle, which the
+node launches two ring cycles after it samples the 8th byte (see Register bridge and ring node).
+The write therefore lands 13 or 14 ``clk`` cycles after that sample, and the testbench requires
+each start of the stream to come 101 to 117 cycles after the node took the 8th byte of the
+``STREAM_EN`` write. Its starts lie at 112 to 116 cycles, because it always writes
+``STREAM_EN`` at a similar phase of the block, so the early part of the window is not exercised.
+
+After ``rst_n`` rises, the FIFO's read register takes its first word 26 ``clk`` cycles later in
+RTL simulation: two edges of the reset synchronizer, the read side's 12 settling cycles and its
+hold flag, that flag's two flops into ``fe_clk``, the write pointer's synchronizer and the start
+at 6 seen words. A ``STREAM_EN`` write can land before then, because the bridge's core end holds
+the ring end for only 8 cycles after the reset. The stream then aligns to the first slot 0 that
+the FIFO delivers, and the first valid block comes that much later.
+
 Search and spectrum
 -------------------
 
@@ -751,9 +801,11 @@ while every lane is launched by a rising edge of ``clk`` and holds for the rest 
 testbench asserts both at the pins in every run: ``east_clk`` equals ``clk`` at each of its changes
 and a quarter period after each ``clk`` edge, it rises once per ``clk`` cycle, and every east lane
 changes only at the instant of an ``east_clk`` rising edge. The testbench has no delays, so it
-checks this structure, and the timing checks place the edges within the window. The core reset
-clears ``east_valid`` and ``east_frame`` at once, which is a reset path and not a launch, so the
-assertion leaves it out.
+checks this structure, and the timing checks place the edges within the window. The assertions
+stay on through core resets. The core reset clears ``east_valid`` and ``east_frame`` at once,
+which is a reset path and not a launch, so a fall of those two lanes at the instant ``rst_n``
+falls is the one change that they allow away from an ``east_clk`` edge. The interface document
+says what the receiver sees then.
 
 The 38 east flops (``east_tx``) are moved against the east edge, each beside its pin, after
 global placement, and share one leaf buffer of the core tree. Every east flop has the smallest
@@ -789,10 +841,11 @@ the floorplan. The first full pass derived it from the synthesized cell area and
 
     core height = sqrt(core area / 1.6), core width = 1.6 x core height
 
-rounded to whole sites (0.46 um) and rows (2.72 um). The die adds outer channels of at least 60 um
-on the north and south, in whole rows chosen so that both macro rows can be set on their grid
-(see Macro rows), and 1.6 x 60 = 96 um on the west and east, so that the die keeps the core's
-aspect.
+rounded to whole sites (0.46 um) and rows (2.72 um). The die adds outer channels of 96.14 um on
+the west and east (1.6 x 60 um, rounded up to whole sites) and 65.28 um on the north and south.
+The north and south channels are 24 whole rows, more than the 60 um planned, so that both macro
+rows can be set on their grid (see Macro rows). The die is therefore 1.591:1, a little squarer
+than the core's 1.599:1. The core carries the 1.6:1 outline, and the die only adds the channels.
 
 From RTL freeze on, the die and the core are fixed at the first pass's coordinates in the table
 below, and the floorplan no longer follows the cell area. A netlist a few flops larger would
@@ -932,3 +985,8 @@ macro's own met4 ring and straps are joined to the met5 straps above them. The b
 and ``VSS`` pins are on met5. Tap cells are at most 14 um apart in every row. Signals route on
 met1 to met4 only, and clock nets on met3 and met4. The grid must keep the static IR drop within
 3% of each rail, with 5 mW for each macro.
+
+Sign-off's static analysis of the release 1.0 layout (commit 2568f66), fed at both ends of every
+met5 strap, ran at the typical corner's 1.80 V with the 151.35 mW of the workload. It found a
+worst drop of 7.9 mV on ``VDD`` and 8.3 mV on ``VSS``, which is 0.44% and 0.46% of 1.80 V, or
+0.49% and 0.52% of the slow corner's 1.60 V.
