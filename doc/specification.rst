@@ -778,6 +778,38 @@ similar lengths in every lane, and the band is their spread plus the skew of tha
 placement must keep under 1.0 ns. A different buffer in one lane, or a capture flop placed away
 from the group, would break it.
 
+In shift mode the west lanes carry nothing. ``scan_en`` holds ``SCE`` of every capture flop
+(``sdfxtp``) at 1, so the flop takes ``SCD``, and a change on ``D`` cannot reach it. The kit's
+Liberty view gives the hold check from ``D`` to ``CLK`` without a condition on ``SCE``, so the
+timer still checks ``D`` in shift mode, against the shift budget of 0 ns from the mean ``fe_clk``
+arrival. That check guards nothing, and the timing stage leaves the 21 capture pins out of its
+shift hold repair. Release 1.0 put a ``dlygate4sd1_1`` on every lane for it. On that layout, with
+sign-off's parasitics, the shift hold slack at the capture pins is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - ss
+     - tt
+     - ff
+   * - Release 1.0, with the 21 pads
+     - +0.588 ns
+     - +0.261 ns
+     - +0.145 ns
+   * - Pads taken out in a scratch timing session
+     - +0.243 ns
+     - +0.086 ns
+     - +0.032 ns
+
+The second row leaves out the short wire from the pad to the flop, which makes it a little
+pessimistic. Sign-off, which times the check as the Liberty view gives it, therefore passes
+without the pads. If a later layout misses it, a hold exception on these pins in the shift
+constraints is the fix, for the reason above, and not a pad. In functional mode the 5.0 ns
+minimum input delay leaves at least 4.15 ns of hold slack at the same pins. A capture cycle of a
+scan test, with ``scan_en`` low, makes ``D`` live again. It is not a mode of this block, but the
+second row shows that the lanes would meet hold there even with the shift budget's 0 ns.
+
 East lanes
 ~~~~~~~~~~
 

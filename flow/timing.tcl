@@ -127,27 +127,29 @@ report_tns
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 
-# Pad the 21 west lanes alike. Their shift budget starts at the mean fe_clk
-# arrival, so hold there sets the pad, and one cell on every lane keeps the
-# band of data minus clock at the capture flops as it is.
-set west_groups {}
+# Find the 21 west lane capture pins
 set west_ends {}
 foreach port [get_ports {fe_i[*] fe_q[*] fe_frame}] {
-  set capture [get_fanout -from $port -endpoints_only -flat]
-  lappend west_groups [get_full_name [get_nets -of_objects $capture]] [list $capture]
-  lappend west_ends $capture
+  lappend west_ends {*}[get_fanout -from $port -endpoints_only -flat]
 }
-puts "West lanes: [llength $west_ends] capture pins, func setup slack [worst_slack max $func_scenes $west_ends]"
-set west_pads [pad_loads "West lanes" west_pad $west_groups $west_ends $shift_scenes $hold_margin]
+puts "West lanes: [llength $west_ends] capture pins, func setup slack [worst_slack max $func_scenes $west_ends],\
+  shift hold slack [worst_slack min $shift_scenes $west_ends] before it is set aside"
+
+# Keep the capture pins out of the shift hold repair. The sdfxtp hold arc
+# on D has no condition on SCE, so the timer checks D in shift mode,
+# where scan_en holds SCE at 1 and the flop takes SCD. A change on D then
+# never reaches the flop, and padding the lanes for it only adds delay.
+# On the release 1.0 layout the lanes still meet that check without pads
+# (+0.032 ns at ff on sign-off's parasitics), and in functional mode the
+# 5.0 ns input delay leaves over 4 ns of hold.
+set_mode shift
+set_false_path -hold -to $west_ends
+set_mode func
 
 # Repair hold at both corners in both modes. The hold margin covers the
-# fast corner's extraction. The west lane nets are held out, so that the
-# lanes keep the same pad.
-set west_pins $west_ends
-if {[llength $west_pads]} {
-  lappend west_pins {*}[get_pins -of_objects $west_pads]
-}
-set west_nets [get_nets -of_objects $west_pins]
+# fast corner's extraction. The west lane nets are held out, so that every
+# lane keeps the same cells.
+set west_nets [get_nets -of_objects $west_ends]
 set_dont_touch $west_nets
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 unset_dont_touch $west_nets
@@ -176,7 +178,7 @@ set reset_pads [pad_loads "Resets" reset_pad $reset_groups $reset_ends $shift_sc
 estimate_parasitics -placement
 report_scenes "Functional after shift repair:" $func_scenes
 report_scenes "Shift after repair:" $shift_scenes
-puts "West lanes: func setup slack [worst_slack max $func_scenes $west_ends], [llength $west_pads] delay cells"
+puts "West lanes: func setup slack [worst_slack max $func_scenes $west_ends], no delay cells"
 puts "Resets: [llength $reset_pads] delay cells"
 
 # Legalize the repair buffers
