@@ -243,6 +243,188 @@ and its placement had none.
        0.83 ns at ss). The gap check counts macro nets only, and the north centre gap also
        carries 23 port nets and ``clk``: 77 nets against half of 145 tracks.
      - minor
-     - None yet. The trunk estimate leaves out the wire from the group's centre to each tap, and
-       the gap check covers macro nets only, as its report says.
+     - Release 1.0 left it open. Release 1.1 replaces the trunk with an H-tree whose nets have
+       fixed lengths (H2 below). The gap check still covers macro nets only, as its report says.
      - global routing overflow of the closure run (0 expected)
+
+Integration review of release 1.0
+---------------------------------
+
+Release 1.0 was read as a chip team reads a hand-off: its constraints, flow, run records,
+pictures and integration notes. Findings H1 to H4 and L1 to L5 are the result. Release 1.1
+changes no function, so each fix is in the constraints, the flow, the reports or the documents,
+and the bench only gains checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The lane report read the east window with late data against the late clock and early
+       against early, and gave -0.226 to -0.130 ns at ss. Sign-off, with the 5% derate and the
+       common-path credit, leaves +0.409 ns of setup slack, so the latest lane is at about
+       -0.01 ns. A lane with 0.45 ns of chip routing skew passes the kinder reading and misses
+       the window by sign-off's method. The model check turned the common-path credit off for
+       the east lanes, so the model's pessimism never showed.
+     - serious
+     - The lane report reads the east window and the west band as sign-off does (setup side late
+       data against early clock, hold side early data against late clock, with the common-path
+       credit), gives the budget left at the pins for every lane and the OCV-free spread beside
+       it, and stops if its budget differs from the timer's slack. The model check compares with
+       true flat timing and bounds the east lanes' pessimism on a line of its own. The README and
+       the integration notes carry the OCV figures and say how to time the east bus at the top.
+     - ``make lane-skew`` and ``make model-check`` on the release 1.1 build, seen failing with
+       one lane's port buffer swapped for a delay cell
+   * - H2
+     - The 61 trunk ``clkbuf_16`` stood side by side below the north centre gap, each with its own
+       net out to a region: 40 of 65 trunk nets exceeded the planned 0.25 pF (up to 0.54 pF,
+       0.83 ns of slew at ss), 499 of 507 leaves carried delay pads of up to 1.2 ns, and nearly
+       all of the 2.5 to 3.0 ns of insertion was unshared, so with the derate the skew read with
+       OCV was 0.74 ns at ss against 0.7 ns. No limit held a clock net's transition below the
+       design-wide 1.0 ns.
+     - serious
+     - An inverter H-tree over the band with a clock gate and a leaf on every branch (an
+       always-enabled gate copy where a branch has none), cells sized by delay before any trim
+       cell, a clock-path transition limit of 0.40 ns in both modes' constraints, and a clock
+       report per level with skew read both ways (see the specification's Clocks section).
+     - ``make clock-report`` on the release 1.1 build, the tree trials and the before-and-after
+       table in the release 1.1 run record, and the tree picture
+   * - H3
+     - The SRAM view limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns and its other inputs to
+       0.5 ns, the flow's copy drops the first and sign-off held those pins to 1.0 ns. The port-1
+       inputs facing the band had no buffer beside the pin, and no record gave the slew at any
+       macro pin. An ``addr1`` net at 0.8 ns of slew at ss would pass while the real address
+       latch needs more setup.
+     - serious
+     - Every macro input is buffered beside its pin, port 1 included. Both modes' constraints and
+       sign-off's macro-pin entry hold macro inputs to the limit derived in the specification,
+       and a macro-pin report gives the worst slew by pin group at every corner and the SRAM
+       arcs that the read and write paths tolerate.
+     - ``make macro-pins`` on the release 1.1 build
+   * - H4
+     - ``make signoff`` neither built nor checked the views. The hand-off folder held no routed
+       database and no lane-skew or latency report, its SDC was rebuilt with three corners loaded
+       and so was not the text that sign-off timed, and the Liberty derate edits were not counted.
+     - serious
+     - ``make release`` builds the whole hand-off from the signed-off database with a manifest of
+       checksums, runs the model check and a timing run on the delivered netlist, SPEF and SDC
+       alone against sign-off's worst slacks, and counts every text edit of a model.
+     - ``make release`` on the release 1.1 build, each new check seen failing once
+   * - L1
+     - The README gave skew and insertion one way only.
+     - minor
+     - The README gives skew nominal and with OCV and insertion with the port driver beside it.
+     - README table, from the release 1.1 clock report
+   * - L2
+     - The core reset clears ``east_valid`` and ``east_frame`` asynchronously at any phase of
+       ``east_clk``, the bench's east assertion was off during reset, and the notes did not tell
+       the receiver.
+     - minor
+     - The interface and integration notes say what the east receiver sees during and after
+       ``rst_n``, and the bench checks it through reset.
+     - bench runs ``resets`` and ``core_reset``
+   * - L3
+     - The timing and ECO stages make the east lanes false paths, and the matched delay is chosen
+       once at the tree stage on placement estimates at ss.
+     - minor
+     - The lane budgets are checked at every corner on an extraction of the routed database and
+       of the ECO database, and a miss stops the flow.
+     - the route and ECO lane reports of the release 1.1 run, seen failing with one lane moved
+   * - L4
+     - The specification said the die keeps the core's 1.6:1 (it is 1.591:1), the IR percentage
+       was of 1.80 V and not of the ss corner's 1.60 V, the placement picture was the trial
+       floorplan's, the record's 51-cycle pin-to-pin latency was explained nowhere beside the
+       40-cycle latency, and 21 delay cells on the west lanes answered a shift-mode hold check on
+       inputs that ``scan_en`` deselects.
+     - minor
+     - The documents are corrected, the placement picture is made again from the release 1.1
+       placement, and the west-lane hold check in shift mode is settled as described in the
+       specification's West lanes section.
+     - reading of the corrected sections; the release 1.1 run for the west-lane cells
+   * - L5
+     - The ECO stage's report parsing and router retries, and the hand-off's Liberty edits, were
+       hard to follow.
+     - minor
+     - The Liberty edits are short table-driven substitutions, each counted. The ECO stage is
+       unchanged in release 1.1.
+     - ``make release``; the ECO stage is not reworked
+
+Core tree of release 1.1
+------------------------
+
+The plan for the new core tree was reviewed once before the first tree run, by a review that took
+no part in it and read the plan, the release 1.0 tree's records and databases, and the kit's
+tables. It began on the six-stage plan and finished on the seven-stage one. Findings P1 to P8
+are the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Seven ``clkbuf_16`` stages sum to 3.33 ns at ss with routed wire capacitance, 3.50 ns with
+       the 5% derate, before router detours, against 3.5 ns. The first tree run gave 3.41 to
+       4.07 ns.
+     - serious
+     - Entry, H1, H2 and H3 are ``clkinv_16`` (0.30 ns against 0.53 ns at 0.2 pF), so the
+       strongest branch sums to about 2.56 ns at ss.
+     - tree trials in the release 1.1 run record; clock report on the release 1.1 build
+   * - P2
+     - A single trim cell is a step of about 0.27 ns at ss that scales 1.81 : 1 : 0.54 between
+       ss, tt and ff, so trimming alone leaves about 0.27 ns of spread and drifts between corners.
+     - serious
+     - Branches are balanced first by sizing H3, taps, gates and leaves by delay, from the top
+       down, and a trim cell goes only ahead of a gate that is still more than one cell early.
+     - clock report at ss, tt and ff on the release 1.1 build
+   * - P3
+     - The 0.40 ns clock-path limit in the constraints does not hold the register clock pins to
+       150 ps at tt, leaves reached 0.181 ns at ss, and clock gate inputs are not register pins.
+     - moderate
+     - Leaves are sized to at most 0.18 ns at ss, the clock report checks 0.22 ns on every net to a
+       flop or macro clock pin, and the specification says that the 150 ps applies to flop and
+       macro pins.
+     - clock report; sign-off's clock slew at tt
+   * - P4
+     - A ``clk0`` gate at the band edge driving 377 um out to its leaf beside the pin sees
+       0.076 pF, 0.61 ns and 0.37 ns of slew at ss, so those branches come late.
+     - moderate
+     - The gate and the leaf stand at the band edge and the leaf drives the wire to the pin.
+     - tree stage log; tree picture
+   * - P5
+     - The east group straddles the two regions of column 7, the lightest, and would arrive about
+       0.2 to 0.3 ns early.
+     - moderate
+     - The east leaf stands behind an always-enabled gate on its region's tap, is sized and
+       trimmed with the other branches, and the matched delay is chosen after the trims.
+     - lane report on the release 1.1 build
+   * - P6
+     - Always-enabled copies pass the clock in OpenSTA and get no gating check, and enable setup
+       at the gates is 5.5 ns or more at ss. A buffer ahead of a gate with one copy serves nothing,
+       and a copy's latch is unknown until the clock's first low phase.
+     - minor
+     - Enable buffers are put only where a gate has two or more copies. The scan shift
+       simulation starts its clock low.
+     - scan shift simulation on the release 1.1 netlist
+   * - P7
+     - The plan used placement wire capacitance (0.215 and 0.148 fF/um), while the release 1.0
+       clock nets extract at 0.174 fF/um on met3 and 0.182 fF/um on met4.
+     - minor
+     - The stage budget uses the extracted figures.
+     - specification's Clocks section
+   * - P8
+     - The plan gave no cell counts or power estimate, and the line on empty regions never
+       applies, since each region holds a macro clock pin.
+     - minor
+     - The run record gives the tree's cells per level, clock power and total power before and
+       after.
+     - release 1.1 run record

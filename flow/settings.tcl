@@ -33,10 +33,10 @@ set supply_top_layer met5
 # Scan: flops are replaced after the floorplan, chains stitched after global placement
 set scan_chains_stitched 1
 
-# Placement: the buffer put beside each macro input in the repeater rows,
-# and the modules of the data flow, which start global placement spread
-# over their boxes, given as fractions of the band (west, south, east,
-# north), while the other cells start in the middle of the band
+# Placement: the buffer put beside each macro input, and the modules of
+# the data flow, which start global placement spread over their boxes,
+# given as fractions of the band (west, south, east, north), while the
+# other cells start in the middle of the band
 set place_density 0.55
 set macro_input_buffer sky130_fd_sc_hd__buf_2
 set place_plan {
