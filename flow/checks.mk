@@ -42,10 +42,14 @@ signoff: $(FLOW_DIR)/final.gds
 HANDOFF_DIR ?= build/handoff
 SIGNOFF_PARASITICS := build/signoff/helena_chn/parasitics
 
-.PHONY: model-check lane-skew
+.PHONY: model-check lane-skew power-report
 
 model-check: $(FLOW_DIR)/final.odb
 	scripts/model_check.sh --views $(HANDOFF_DIR) --spef-dir $(SIGNOFF_PARASITICS) --database $(FLOW_DIR)/final.odb
 
 lane-skew: $(FLOW_DIR)/final.odb
 	scripts/lane_skew.sh --spef-dir $(SIGNOFF_PARASITICS) $(FLOW_DIR)/final.odb
+
+# Power groups on sign-off's activity and typical parasitics, beside its figures
+power-report: $(FLOW_DIR)/final.odb
+	scripts/power_report.sh --signoff build/signoff/helena_chn $(FLOW_DIR)/final.odb
