@@ -49,25 +49,32 @@ puts "ECO: extracting the routed design"
 annotate_routing $flow_dir/route.odb eco_before
 report_eco before
 
-# Collect the nets of every short that detailed routing left
-set short_nets {}
-set drc_report $flow_dir/reports/route_drc.rpt
-if {[file exists $drc_report]} {
-  set in_short 0
-  foreach line [split [read [set channel [open $drc_report]]] \n] {
+# Find the nets of the violations of some types, or of every type (*), in
+# a router's report
+proc violation_nets {report types kinds} {
+  set nets {}
+  if {![file exists $report]} {
+    return $nets
+  }
+  set wanted 0
+  foreach line [split [read [set channel [open $report]]] \n] {
     if {[regexp {violation type: (\S+)} $line -> type]} {
-      set in_short [expr {$type eq "Short"}]
-    } elseif {$in_short && [regexp {srcs:(.*)$} $line -> sources]} {
+      set wanted [expr {$types eq "*" || $type in $types}]
+    } elseif {$wanted && [regexp {srcs:(.*)$} $line -> sources]} {
       foreach source [regexp -all -inline {net:\S+} $sources] {
-        set net [$block findNet [string range $source 4 end]]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $short_nets} {
-          lappend short_nets $net
+        set net [$::block findNet [string range $source 4 end]]
+        if {$net ne "NULL" && [$net getSigType] in $kinds && $net ni $nets} {
+          lappend nets $net
         }
       }
     }
   }
   close $channel
+  return $nets
 }
+
+# Collect the nets of every short that detailed routing left
+set short_nets [violation_nets $flow_dir/reports/route_drc.rpt Short SIGNAL]
 puts "ECO: [llength $short_nets] net(s) in shorts: [lmap net $short_nets {$net getName}]"
 
 # Record every cell, so that only new and resized cells are legalized
@@ -295,6 +302,26 @@ for {set round 1} {1} {incr round} {
   check_placement -verbose
   puts "ECO: antenna round $round added [expr {[llength [$block getInsts]] - [llength $names_before]}] cell(s)"
   route_detail "antenna round $round"
+}
+
+# Clean-up rounds. A detailed route after the antenna rounds can stop with
+# violations that its own iterations do not clear: 32 spacing violations
+# and shorts beside the front-end and ring root nets on the first run of
+# the H-tree. Every signal and clock net in a violation loses its wires and
+# is routed again, and the antennas are checked once more after each round.
+for {set round 1} {$round <= 3} {incr round} {
+  set drc [$block findMarkerCategory DRC]
+  set drc_count [expr {$drc eq "NULL" ? 0 : [$drc getMarkerCount]}]
+  if {$drc_count == 0} break
+  set nets [violation_nets $flow_dir/reports/eco_drc.rpt * {SIGNAL CLOCK}]
+  puts "ECO: $drc_count routing violation(s) on [llength $nets] net(s) before clean-up round $round"
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  route_detail "clean-up round $round"
+  puts "ECO: [check_antennas -report_file $flow_dir/reports/eco_antennas.rpt] net(s) break an antenna rule after clean-up round $round"
 }
 global_connect
 check_supplies
