@@ -278,8 +278,8 @@ and the bench only gains checks.
        it, and stops if its budget differs from the timer's slack. The model check compares with
        true flat timing and bounds the east lanes' pessimism on a line of its own. The README and
        the integration notes carry the OCV figures and say how to time the east bus at the top.
-     - ``make lane-skew`` and ``make model-check`` on the release 1.1 build, seen failing with
-       one lane's port buffer swapped for a delay cell
+     - ``make lane-skew`` and ``make model-check`` on the release 1.1 candidate (both passed), the
+       lane report seen failing with one lane's port buffer swapped for a delay cell
    * - H2
      - The 61 trunk ``clkbuf_16`` stood side by side below the north centre gap, each with its own
        net out to a region: 40 of 65 trunk nets exceeded the planned 0.25 pF (up to 0.54 pF,
@@ -292,8 +292,9 @@ and the bench only gains checks.
        always-enabled gate copy where a branch has none), cells sized by delay before any trim
        cell, a clock-path transition limit of 0.40 ns in both modes' constraints, and a clock
        report per level with skew read both ways (see the specification's Clocks section).
-     - ``make clock-report`` on the release 1.1 build, the tree trials and the before-and-after
-       table in the release 1.1 run record, and the tree picture
+     - ``make clock-report`` on the release 1.1 candidate (fae5889): 0.499 ns nominal and 0.710 ns
+       with OCV at ss, still 0.010 ns over, so open; the tree trials and the before-and-after table
+       in the release 1.1 run record, and the tree picture
    * - H3
      - The SRAM view limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns and its other inputs to
        0.5 ns, the flow's copy drops the first and sign-off held those pins to 1.0 ns. The port-1
@@ -305,7 +306,8 @@ and the bench only gains checks.
        sign-off's macro-pin entry hold macro inputs to the limit derived in the specification,
        and a macro-pin report gives the worst slew by pin group at every corner and the SRAM
        arcs that the read and write paths tolerate.
-     - ``make macro-pins`` on the release 1.1 build
+     - ``make macro-pins`` on the release 1.1 candidate: 0.125 ns on data pins and 0.196 ns on
+       ``clk0`` at ss
    * - H4
      - ``make signoff`` neither built nor checked the views. The hand-off folder held no routed
        database and no lane-skew or latency report, its SDC was rebuilt with three corners loaded
@@ -314,7 +316,8 @@ and the bench only gains checks.
      - ``make release`` builds the whole hand-off from the signed-off database with a manifest of
        checksums, runs the model check and a timing run on the delivered netlist, SPEF and SDC
        alone against sign-off's worst slacks, and counts every text edit of a model.
-     - ``make release`` on the release 1.1 build, each new check seen failing once
+     - ``make release`` on the release 1.1 candidate's build, which stopped at the clock report;
+       its later steps passed when run one by one. Each new check was seen failing once
    * - L1
      - The README gave skew and insertion one way only.
      - minor
@@ -334,7 +337,8 @@ and the bench only gains checks.
      - minor
      - The lane budgets are checked at every corner on an extraction of the routed database and
        of the ECO database, and a miss stops the flow.
-     - the route and ECO lane reports of the release 1.1 run, seen failing with one lane moved
+     - the route and ECO lane reports of the release 1.1 candidate (both passed), seen failing with
+       one lane moved
    * - L4
      - The specification said the die keeps the core's 1.6:1 (it is 1.591:1), the IR percentage
        was of 1.80 V and not of the ss corner's 1.60 V, the placement picture was the trial
@@ -378,14 +382,16 @@ are the result.
      - serious
      - Entry, H1, H2 and H3 are ``clkinv_16`` (0.30 ns against 0.53 ns at 0.2 pF), so the
        strongest branch sums to about 2.56 ns at ss.
-     - tree trials in the release 1.1 run record; clock report on the release 1.1 build
+     - tree trials in the release 1.1 run record; clock report on the release 1.1 candidate
    * - P2
      - A single trim cell is a step of about 0.27 ns at ss that scales 1.81 : 1 : 0.54 between
        ss, tt and ff, so trimming alone leaves about 0.27 ns of spread and drifts between corners.
      - serious
      - Branches are balanced first by sizing H3, taps, gates and leaves by delay, from the top
        down, and a trim cell goes only ahead of a gate that is still more than one cell early.
-     - clock report at ss, tt and ff on the release 1.1 build
+     - clock report at ss, tt and ff on the release 1.1 candidate: the spread grew from 0.31 ns
+       at the tree stage to 0.50 ns routed, so the balance on placement estimates is not enough
+       (open)
    * - P3
      - The 0.40 ns clock-path limit in the constraints does not hold the register clock pins to
        150 ps at tt, leaves reached 0.181 ns at ss, and clock gate inputs are not register pins.
@@ -406,7 +412,7 @@ are the result.
      - moderate
      - The east leaf stands behind an always-enabled gate on its region's tap, is sized and
        trimmed with the other branches, and the matched delay is chosen after the trims.
-     - lane report on the release 1.1 build
+     - lane report on the release 1.1 candidate
    * - P6
      - Always-enabled copies pass the clock in OpenSTA and get no gating check, and enable setup
        at the gates is 5.5 ns or more at ss. A buffer ahead of a gate with one copy serves nothing,

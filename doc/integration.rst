@@ -436,7 +436,7 @@ earliest early data minus late ``fe_clk`` at any flop to the latest late data mi
 path with the flops and take no credit. The band must stay within 1.0 ns, and the OCV-free band
 (late data minus late clock) is given beside it.
 
-.. list-table:: Lane budgets on the release 1.0 database (2568f66), sign-off's parasitics
+.. list-table:: Lane budgets on the release 1.1 candidate's database (fae5889), sign-off's parasitics
    :header-rows: 1
 
    * - Corner
@@ -446,23 +446,23 @@ path with the flops and take no credit. The band must stay within 1.0 ns, and th
      - West band with OCV (ns)
      - West band OCV-free (ns)
    * - ss
-     - -0.347 to -0.009
-     - 0.403 (``east_i[11]``), 0.409 (``east_chan[0]``)
-     - -0.226 to -0.130
-     - 0.380
-     - 0.056
+     - -0.358 to +0.008
+     - 0.392 (``east_i[0]``), 0.392 (``east_frame``)
+     - -0.237 to -0.113
+     - 0.215
+     - 0.025
    * - tt
-     - -0.202 to -0.037
-     - 0.548, 0.437
-     - -0.137 to -0.102
-     - 0.191
-     - 0.033
+     - -0.213 to -0.040
+     - 0.537, 0.440
+     - -0.147 to -0.105
+     - 0.121
+     - 0.013
    * - ff
-     - -0.142 to -0.038
-     - 0.608, 0.438
-     - -0.100 to -0.081
-     - 0.122
-     - 0.019
+     - -0.148 to -0.041
+     - 0.602, 0.441
+     - -0.104 to -0.085
+     - 0.080
+     - 0.008
 
 The flow runs the same report after detailed routing and after the ECO stage, on the stage's own
 extraction with the kit's OpenRCX rules for each corner, and stops before the next stage on a
@@ -473,10 +473,10 @@ To time the east bus in your chip, define ``east_clk`` at the block's pin as a c
 from your ``clk`` (see Modes and constraints), carry it and the 38 lanes to the demodulator bank,
 and time the lanes at the receiving flops against it with your own derate. Take the block's part
 from the lane budgets above, not from the model, whose east arcs carry the pessimism given under
-Timing models. At ss every lane then leaves the block between -0.347 and -0.009 ns of
+Timing models. At ss every lane then leaves the block between -0.358 and +0.008 ns of
 ``east_clk`` with OCV, and your routing adds its own skew between each lane and ``east_clk``.
-For example, 0.45 ns of routing skew on the latest lane at ss puts it 0.04 ns outside the
-window by sign-off's method, although the OCV-free figure (-0.130 ns) would leave 0.08 ns.
+For example, 0.45 ns of routing skew on the latest lane at ss puts it 0.06 ns outside the
+window by sign-off's method, although the OCV-free figure (-0.113 ns) would leave 0.06 ns.
 
 Clock trees
 -----------
@@ -497,7 +497,7 @@ The ``clk`` tree must stay within 0.7 ns of skew in both readings and 3.5 ns of 
 the ``fe_clk`` tree within 0.5 ns and 3.0 ns. The ``ring_clk`` tree has no skew or insertion
 limit and is reported only. Every tree is held to the transition limits.
 
-.. list-table:: Clock trees on the release 1.0 database (2568f66), sign-off's parasitics
+.. list-table:: Clock trees on the release 1.1 candidate's database (fae5889), sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -508,38 +508,40 @@ limit and is reported only. Every tree is held to the transition limits.
      - Skew with OCV (ns)
    * - ``clk``
      - ss
-     - 2.485 to 2.966
-     - 0.278
-     - 0.481
-     - 0.744
+     - 2.555 to 3.054
+     - 0.238
+     - 0.499
+     - 0.710
    * - ``clk``
      - tt
-     - 1.389 to 1.667
-     - 0.169
-     - 0.278
-     - 0.427
+     - 1.435 to 1.708
+     - 0.144
+     - 0.273
+     - 0.393
    * - ``clk``
      - ff
-     - 0.904 to 1.093
-     - 0.123
-     - 0.189
-     - 0.287
+     - 0.961 to 1.140
+     - 0.104
+     - 0.178
+     - 0.259
    * - ``fe_clk``
      - ss
-     - 1.421 to 1.470
-     - 0.151
-     - 0.049
-     - 0.122
+     - 1.417 to 1.465
+     - 0.145
+     - 0.048
+     - 0.121
    * - ``ring_clk``
      - ss
-     - 1.750 to 1.971
-     - 0.140
-     - 0.221
-     - 0.297
+     - 1.723 to 1.951
+     - 0.138
+     - 0.229
+     - 0.304
 
-The release 1.0 ``clk`` tree holds 653 delay cells, and its skew with OCV at ss is over the
-0.7 ns limit. Its trunk nets reach 0.769 ns of transition at ss, which misses a trunk limit of
-0.40 ns on 30 nets.
+The candidate's ``clk`` tree holds 191 delay cells (189 trim cells and the east matched delay),
+and its skew with OCV at ss is 0.010 ns over the 0.7 ns limit. Its nets inside the tree reach
+0.348 ns of transition at ss and its nets to clock pins 0.196 ns. Release 1.0's tree held 653
+delay cells and read 0.481 ns nominal and 0.744 ns with OCV at ss, with trunk nets up to 0.769 ns
+of transition.
 
 Latency
 -------
@@ -570,10 +572,11 @@ whole die.
 The static IR drop is held to 3% of each rail, with 5 mW for each macro. Drops add across the
 levels of a hierarchy, so the 3% is shared between your grid and the block. The block's own share
 is its drop with the supply fed only at both ends of every met5 strap, at the west and east core
-edges. Sign-off's static analysis of the release layout ran at the typical corner's 1.80 V with
+edges. Sign-off's static analysis of the release 1.0 layout ran at the typical corner's 1.80 V with
 151.35 mW on the workload and found 7.9 mV on VDD and 8.3 mV on VSS, worst near the clock trunk
 below the north row's centre gap. That is 0.44% and 0.46% of 1.80 V, or 0.49% and 0.52% of the
-slow corner's 1.60 V. That leaves about 2.5% of each rail for your grid up to the strap ends. If
+slow corner's 1.60 V. On the release 1.1 candidate (146.67 mW) the worst rail dropped 6.5 mV,
+0.36% of 1.80 V or 0.41% of 1.60 V. That leaves about 2.5% of each rail for your grid up to the strap ends. If
 your grid can reach only one end of each strap, the block's share grows to roughly four times as
 much, and you must then feed both ends.
 
@@ -618,7 +621,7 @@ input slew). The table gives how far the macro's own arcs may grow at ss before 
 worst setup slack, and that slack added to the arc that the path uses, taken at the path where the
 sum is least. A slow-corner view of the macro with slower arcs than these would fail the block.
 
-.. list-table:: SRAM paths at ss, release 1.0 layout (commit 2568f66), sign-off's parasitics, ``scripts/macro_pins.sh``
+.. list-table:: SRAM paths at ss, release 1.1 candidate's layout (commit fae5889), sign-off's parasitics, ``scripts/macro_pins.sh``
    :header-rows: 1
 
    * - Paths
@@ -626,28 +629,30 @@ sum is least. A slow-corner view of the macro with slower arcs than these would 
      - Arc in the path
      - Largest arc tolerated
    * - Read address, ``addr1`` and ``csb1`` to the rising edge of ``clk1``
-     - +5.98 ns
+     - +5.96 ns
      - setup 0.103 ns
-     - setup 6.08 ns
+     - setup 6.06 ns
    * - Write inputs, ``addr0``, ``din0`` and ``csb0`` to the rising edge of ``clk0``
-     - +4.36 ns
+     - +4.40 ns
      - setup 0.103 ns
-     - setup 4.46 ns
+     - setup 4.50 ns
    * - Read data, falling edge of ``clk1`` to ``dout1``, half a cycle to the read-data flops
-     - +1.01 ns
-     - clock-to-output 0.51 ns (the view's 0.46 ns, derated)
-     - clock-to-output 1.47 ns
+     - +0.90 ns
+     - clock-to-output 0.52 ns (the view's 0.46 ns, derated)
+     - clock-to-output 1.40 ns
 
 ``web0`` and ``wmask0`` are tied, so no path reaches them. The hold slack at the SRAM inputs is at
-least +0.19 ns at ff (``addr1[0]``), against the 0.125 ns that a slow edge may take. In that
-layout ``addr1[0]`` and ``addr1[1]`` had no buffer beside the pin and reached 0.53 ns of slew at
-ss, so its figures stand until the next sign-off run renews them.
+least +0.345 ns at ff (``addr1[3]``), against the 0.125 ns that a slow edge may take. The worst
+input slew at ss is 0.125 ns on the data pins and 0.196 ns on ``clk0``. In release 1.0
+``addr1[0]`` and ``addr1[1]`` had no buffer beside the pin and reached 0.53 ns of slew at ss.
 
 Known weaknesses
 ----------------
 
-Release 1.0 is signed off in both modes at every corner, with nothing pending. These items still
-matter to you:
+Release 1.0 is signed off in both modes at every corner, with nothing pending. The release 1.1
+candidate is signed off by sign-off but misses the core tree's skew read with OCV at ss by
+0.010 ns (0.710 ns against 0.7 ns). Setup and hold are signed off with that skew in the paths,
+so the miss is against the tree's own limit. These items still matter to you:
 
 * A gap in ``clk`` or ``fe_clk`` too short to empty or fill the FIFO (up to 6 missing ``fe_clk``
   edges or 3 missing ``clk`` edges) shifts the west-to-east delay by that many cycles without any

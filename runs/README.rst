@@ -107,6 +107,33 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - not rerun
      - not rerun
      - not rerun
+   * - Core tree trials on the release 1.0 placement (`release_1_1.rst`)
+     - 2f6e41c to 02e344c
+     - tree stage, placement parasitics
+     - -2.24 before repair; +0.145 after the timing stage
+     - -76.96 before repair
+     - +0.101 after the timing stage
+     - not routed
+     - not routed
+     - skew 0.65 to 0.27 ns, insertion up to 4.07 ns
+   * - Validation run from the release 1.0 scan database (`release_1_1.rst`)
+     - 02e344c to fae5889
+     - ``signoff run`` (record only failed)
+     - +0.394
+     - -
+     - +0.068
+     - 0
+     - 32 after the ECO stage; sign-off's DRC clean
+     - 615,630 um2 of cells
+   * - Release 1.1 candidate, ``make signoff`` from a clean checkout (`release_1_1.rst`)
+     - fae5889
+     - SIGNOFF PASS; clock report failed (skew with OCV 0.710 ns at ss)
+     - +0.392 (sign-off, east lanes)
+     - 0
+     - +0.034 (shift, ff)
+     - 0
+     - 0
+     - 615,499 um2 of cells
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``

@@ -1,32 +1,36 @@
 Hand-off reports
 ================
 
-Excerpts of the hand-off reports on the release 1.0 database, built by ``make signoff`` from a
-clean checkout of commit 2568f66. The lane-skew, clock report and model check read the parasitics
-that sign-off extracted in that run, and the latency report simulates the RTL. The lane budgets are
-the specification's. The full outputs are rebuilt by ``make lane-skew``, ``make latency``,
-``make clock-report`` and ``make model-check``.
+Excerpts of the hand-off reports on the release 1.1 candidate's database, built by
+``make signoff`` from a clean checkout of commit fae5889 and written by ``make release`` and its
+steps into ``build/handoff/reports``. The lane-skew, clock, model and delivered-timing reports
+read the parasitics that sign-off extracted in that run, and the latency report simulates the
+RTL. ``make release`` stopped at its clock report (skew with OCV 0.710 ns at ss, see the release
+1.1 record), and its later steps (latency, model views, model check, delivered timing) were then
+run one by one on the same build, so no manifest was written.
 
 Lane skew
 ---------
 
 ``make lane-skew`` (``scripts/lane_skew.sh``), west band at the capture flops and east window at
-the pins::
+the pins, with OCV and OCV-free::
 
-    ss_100C_1v60   0.056 ns (fe_q[5] -0.791 to fe_i[6] -0.735), limit 1.0 -0.226 (east_i[11]) to -0.130 ns (east_chan[0]), window -0.75 to +0.40
-    tt_025C_1v80   0.033 ns (fe_q[5] -0.503 to fe_i[6] -0.470), limit 1.0 -0.137 (east_i[11]) to -0.102 ns (east_chan[0]), window -0.75 to +0.40
-    ff_n40C_1v95   0.019 ns (fe_q[5] -0.355 to fe_i[6] -0.336), limit 1.0 -0.100 (east_frame) to -0.081 ns (east_chan[0]), window -0.75 to +0.40
+    ss_100C_1v60
+      west band with OCV 0.215 ns, from -1.290 (fe_q[9]) to -1.074 ns (fe_i[9]), limit 1.0 ns
+      west band OCV-free 0.025 ns, late data minus late clock, -1.251 to -1.226 ns
+      east with OCV from -0.358 (east_i[0]) to +0.008 ns (east_frame), budget left 0.392 ns hold side, 0.392 ns setup side
+      east OCV-free from -0.237 to -0.113 ns, early data minus early clock to late minus late
+    tt_025C_1v80
+      west band with OCV 0.121 ns, from -0.739 (fe_q[9]) to -0.619 ns (fe_i[9]), limit 1.0 ns
+      west band OCV-free 0.013 ns, late data minus late clock, -0.718 to -0.705 ns
+      east with OCV from -0.213 (east_i[0]) to -0.040 ns (east_frame), budget left 0.537 ns hold side, 0.440 ns setup side
+      east OCV-free from -0.147 to -0.105 ns, early data minus early clock to late minus late
+    ff_n40C_1v95
+      west band with OCV 0.080 ns, from -0.505 (fe_q[9]) to -0.425 ns (fe_i[9]), limit 1.0 ns
+      west band OCV-free 0.008 ns, late data minus late clock, -0.492 to -0.484 ns
+      east with OCV from -0.148 (east_i[15]) to -0.041 ns (east_frame), budget left 0.602 ns hold side, 0.441 ns setup side
+      east OCV-free from -0.104 to -0.085 ns, early data minus early clock to late minus late
     LANE SKEW PASS
-
-The east lanes at ss, from the clock report (data minus clock at the pins, late and early)::
-
-    East port: east_clk pin at 4.382 ns late, 3.965 ns early
-      lane         flop clock   data late - clock late   data early - clock early
-      east_i[0]     3.117        -0.174                   -0.222
-      east_i[1]     3.117        -0.177                   -0.223
-      east_i[2]     3.117        -0.178                   -0.224
-      east_i[3]     3.117        -0.155                   -0.211
-    ...
 
 Latency
 -------
@@ -42,7 +46,6 @@ pins for every channel, across power-on, three core resets and three front-end r
     4        fe_rst_n  12.10     24      5             32                 3                40     625.4..625.4
     5        rst_n     4.70      26      5             32                 3                40     632.8..632.8
     6        fe_rst_n  11.20     24      5             32                 3                40     626.3..626.3
-
     latency: FIFO read register to filter output   5 cycles
     latency: filter output to transform output     32 cycles
     latency: transform output to east pins         3 cycles
@@ -52,17 +55,37 @@ pins for every channel, across power-on, three core resets and three front-end r
 Timing models
 -------------
 
-``make handoff`` on the release build took 12 min 21 s and wrote the GDS, the abstract LEF, a
-Liberty model for each of ``func`` and ``shift`` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-(each in a session of its own), the netlist, a SPEF for each corner and the stand-alone SDC of
-both modes. ``make model-check`` (5 min 30 s) compared every model with flat timing of the routed
-block within 0.030 ns::
+The views took 4 min, the model check 4 min. Each model against true flat timing of the routed
+block, with the east lanes bounded apart::
 
     model check summary:
-      func ss_100C_1v60: Compared 156 slacks in func at ss_100C_1v60, largest error +0.0015 ns, tolerance 0.030 ns
+      func ss_100C_1v60: Compared 156 slacks in func at ss_100C_1v60, largest error +0.0016 ns, tolerance 0.030 ns
+      func ss_100C_1v60: East lanes, apart from the largest error: model -0.237 to -0.234 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
       func tt_025C_1v80: Compared 156 slacks in func at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
-      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error +0.0010 ns, tolerance 0.030 ns
-      shift ss_100C_1v60: Compared 38 slacks in shift at ss_100C_1v60, largest error +0.0015 ns, tolerance 0.030 ns
-      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
+      func tt_025C_1v80: East lanes, apart from the largest error: model -0.134 to -0.133 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
+      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error -0.0009 ns, tolerance 0.030 ns
+      func ff_n40C_1v95: East lanes, apart from the largest error: model -0.091 to -0.090 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
+      shift ss_100C_1v60: Compared 38 slacks in shift at ss_100C_1v60, largest error +0.0016 ns, tolerance 0.030 ns
+      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error -0.0010 ns, tolerance 0.030 ns
       shift ff_n40C_1v95: Compared 38 slacks in shift at ff_n40C_1v95, largest error +0.0009 ns, tolerance 0.030 ns
     MODEL CHECK PASS
+
+Delivered views
+---------------
+
+``make delivered-timing`` loads only the delivered netlist, SPEF and SDC of each mode and corner,
+with the kit's Liberty and SRAM views, and compares the worst slacks with sign-off's::
+
+      func ss_100C_1v60: Worst setup slack 0.391547 ns, sign-off 0.391547 ns, difference -0.000000 ns
+      func ss_100C_1v60: Worst hold slack 0.324141 ns, sign-off 0.324141 ns, difference -0.000000 ns
+      func tt_025C_1v80: Worst setup slack 0.439697 ns, sign-off 0.439697 ns, difference -0.000000 ns
+      func tt_025C_1v80: Worst hold slack 0.156284 ns, sign-off 0.156284 ns, difference +0.000000 ns
+      func ff_n40C_1v95: Worst setup slack 0.441364 ns, sign-off 0.441364 ns, difference +0.000000 ns
+      func ff_n40C_1v95: Worst hold slack 0.073475 ns, sign-off 0.073475 ns, difference -0.000000 ns
+      shift ss_100C_1v60: Worst setup slack 4.083097 ns, sign-off 4.083097 ns, difference -0.000000 ns
+      shift ss_100C_1v60: Worst hold slack 0.144472 ns, sign-off 0.144472 ns, difference -0.000000 ns
+      shift tt_025C_1v80: Worst setup slack 7.975421 ns, sign-off 7.975421 ns, difference +0.000000 ns
+      shift tt_025C_1v80: Worst hold slack 0.089137 ns, sign-off 0.089137 ns, difference +0.000000 ns
+      shift ff_n40C_1v95: Worst setup slack 9.752738 ns, sign-off 9.752738 ns, difference +0.000000 ns
+      shift ff_n40C_1v95: Worst hold slack 0.034290 ns, sign-off 0.034290 ns, difference -0.000000 ns
+    DELIVERED TIMING PASS

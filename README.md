@@ -11,10 +11,12 @@ travel on a byte-wide register ring.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of release 1.0 (commit 2568f66, drawn by
+The picture shows the routed layout of the release 1.1 candidate (commit fae5889, drawn by
 `scripts/layout_picture.py` from `make signoff` on a clean checkout): snapshot macros along the
 north edge, spectrum macros along the south edge, each row set back from the core edge behind a
 strip of repeater rows, and the logic in the band between them, west to east along the data flow.
+The core clock tree of the same layout is drawn level by level in
+[runs/clock_tree.png](runs/clock_tree.png).
 
 The design is described in [doc/specification.rst](doc/specification.rst), its ports and
 registers in [doc/interface.rst](doc/interface.rst), the plan's review findings in
@@ -23,62 +25,70 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 
 ## Status
 
-**Release 1.0 is commit 2568f66, signed off: SIGNOFF PASS** in `func` and `shift` at ss, tt and
-ff, with every own check passing. Later commits add only run records and documents.
+**Release 1.0 is commit 2568f66 (tag release-1.0), signed off.** Its record is
+[runs/release.rst](runs/release.rst).
 
-`make signoff SIGNOFF_ARGS=--record` ran in one piece on a clean checkout of 2568f66, with
-`build/` empty, in 170 min on 8 threads (synthesis to GDS 116 min, `signoff run` 45 min, own
-checks 10 min), and ended `SIGNOFF PASS helena_chn: 28 passed`. `runs/signoff.csv` is its record.
-`signoff run --release` on the same build, from a checkout of 1daf11d (2568f66 with the renewed
-record) beside the locked limits, also ended SIGNOFF PASS (30 checks). `make handoff` (12 min 21 s)
-and `make model-check` (MODEL CHECK PASS, largest error 0.0015 ns) ran on that build. All are
-recorded in [runs/release.rst](runs/release.rst) and
-[runs/handoff_reports.rst](runs/handoff_reports.rst).
-The closure pass that led there is in [runs/closure.rst](runs/closure.rst), the first pass in
-[runs/first_pass.rst](runs/first_pass.rst).
+**Release 1.1 is not released.** It answers the integration review of release 1.0 (H1 to H4, L1
+to L5 in the design review) with a new core clock tree, transition limits on clock nets and SRAM
+inputs, lane and clock reports read with OCV, and `make release`. Its candidate, commit fae5889,
+ran `make signoff SIGNOFF_ARGS=--record` in one piece on a clean checkout with `build/` empty, in
+163 min on 7 threads. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at
+ss, tt and ff, and every own check passed except the clock report: the core tree's skew read with
+OCV is 0.710 ns at ss against 0.7 ns (0.499 ns read nominally). The record is
+[runs/release_1_1.rst](runs/release_1_1.rst), and `runs/signoff.csv` is the candidate's (commit
+13e56b4).
 
-RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. The closure settled the ring
-request executed just before a core reset in the specification without an RTL change.
+RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. Release 1.1 changes no
+function.
 
 ## Targets and results
 
-Each figure names the commit and the run that produced it. "Release run" is `make signoff` on a
-clean checkout of 2568f66 (parasitics extracted by sign-off). Figures that rest on the SRAM's
-typical-only timing view are estimates.
+Each figure names its run. "Candidate run" is `make signoff` on a clean checkout of fae5889, with
+sign-off's extracted parasitics. Figures that rest on the SRAM's typical-only timing view are
+estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, release run |
+| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, candidate run |
 | Sweep time | at most 12,288 cycles | 10,049 | same run |
 | Channel search | at most 640 cycles | 497 | same run |
-| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments | `make latency` in the release run |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | release run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run |
-| Gate simulation | every run on both netlists | 22 of 22 | release run |
-| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 64,439 logic cells, buffers and ties aside (66,400 synthesized); 76,345 placed | release run, size check |
-| Outline | 1.6:1 at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um = 6,709,892 um2 | floorplan stage and goals check, release run |
-| Setup, func, ss / tt / ff | no negative slack | +0.409 / +0.437 / +0.438 ns (east lanes) | release run |
-| Hold, func, ss / tt / ff | no negative slack | +0.357 / +0.131 / +0.053 ns | release run |
-| Setup and hold, shift | no negative slack | setup +4.09 ns at ss; hold +0.053 ns at ff; removal +0.170 / +0.127 / +0.080 ns | release run |
-| Core clock tree | skew 0.7 ns, insertion 3.5 ns from the `clk` pin | ss 0.481 ns, 2.485 to 2.966 ns; tt 0.278 ns, 1.389 to 1.667 ns; ff 0.189 ns, 0.904 to 1.093 ns (port driver 0.28 ns at ss, not counted) | `make clock-report` with sign-off's parasitics, release run |
-| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.049 ns, 1.421 to 1.470 ns; tt 0.028 ns; ff 0.019 ns | same |
-| Clock slew | 150 ps at register clock pins, tt | 123.6 ps | release run, clocks check |
-| West lane band | 1.0 ns at each corner | 0.056 / 0.033 / 0.019 ns at ss / tt / ff | `make lane-skew`, release run |
-| East window | within 0.8 ns of `east_clk` at both corners (data minus clock -0.75 to +0.40 ns) | -0.226 to -0.130 ns at ss, -0.100 to -0.081 ns at ff | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | release run |
-| Port buffers | every port | 0 ports without a buffer | release run |
-| IR drop | 3% per rail | 0.46% (8.3 mV) at 151.35 mW, fed at both ends of every met5 strap | release run |
-| Routing | no violation | 0 violations, 0 shorts, 0 opens | release run |
-| Antennas | no violation | 0 nets | release run |
-| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | release run |
-| Timing models | within 0.030 ns of flat timing | largest error 0.0015 ns (func and shift at ss), 0.0010 ns at tt, 0.0010 / 0.0009 ns at ff | `make model-check` on the release run's database |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (28 checks, lock not applicable in the clone); `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release run; `--release` on its build |
+| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments (51 cycles pin to pin, see the specification) | `make latency` in the candidate run |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | candidate run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | candidate run |
+| Gate simulation | every run on both netlists | 22 of 22 | candidate run |
+| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,499 um2 | candidate run |
+| Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | floorplan stage and goals check, candidate run |
+| Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | candidate run |
+| Hold, func, ss / tt / ff | no negative slack | +0.324 / +0.156 / +0.073 ns | candidate run |
+| Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | candidate run |
+| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.499 / **0.710 (miss)**; tt 0.273 / 0.393; ff 0.178 / 0.259 ns | `make clock-report`, candidate run |
+| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 3.054; tt 1.435 to 1.708; ff 0.961 to 1.140 ns, late; port driver 0.238 ns at ss beside it, not counted | same |
+| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.048 / 0.121 ns (nominal / OCV), 1.417 to 1.465 ns | same |
+| Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | same |
+| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | candidate run, clocks check |
+| SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | `make macro-pins`, candidate run |
+| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | `make lane-skew`, candidate run |
+| East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | same |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | candidate run |
+| Port buffers | every port | 0 ports without a buffer | candidate run |
+| IR drop | 3% per rail | 0.36% (6.5 mV) of 1.80 V at 146.67 mW, fed at both ends of every met5 strap | candidate run |
+| Power | reported | 146.67 mW, clock network 17.29 mW (release 1.0: 151.35 and 21.85 mW) | candidate run, power check |
+| Routing | no violation | 0 violations | candidate run |
+| Antennas | no violation | 0 nets | candidate run |
+| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | candidate run |
+| Timing models | within 0.030 ns of flat timing; east lanes within their own bound | see the release target's record | `make release` on the candidate's build |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks); own checks: all but the clock report | candidate run |
 
 ## Open items
 
-Nothing is pending in sign-off. These weaknesses stay, and the integration notes cover those that
-concern you:
+Nothing is pending in sign-off. These stay open:
 
+- The core tree's skew read with OCV is 0.710 ns at ss, 0.010 ns over the 0.7 ns limit, and
+  0.499 ns read nominally against the aim of about half the budget. The tree is balanced on
+  placement estimates, and routing adds about 0.2 ns of spread that the sizing cannot see. Release
+  1.1 waits for sizing on routed parasitics.
+- The ECO stage has no step for routing violations that its last detailed route leaves. One run
+  ended with 32 (see the release 1.1 record); the candidate ended with none.
 - A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
   `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
   specification and the integration notes tell you to apply `fe_rst_n` after any clock
@@ -96,9 +106,10 @@ concern you:
   ([runs/mutants.rst](runs/mutants.rst)). They stay listed as misses of the bench.
 - Sign-off's exceptions check notes that the east multicycle is not proved there. The testbench
   asserts its premise at the east pins in every run, and the specification derives it.
-- The core tree's entries, trunk and taps are sized from estimated loads, and 40 of the trunk
-  nets exceed the planned trunk load; the tree still meets its limits with the margins in the
-  table.
+- The SRAM's 10% derate covers its delay arcs only; its setup and hold checks stay at the view's
+  values. Sign-off holds the SRAM inputs only to the constraints' design-wide 1.0 ns, since the
+  timer takes no slew limit on a pin; the 0.25 ns limit is held by the flow's copy of the SRAM view
+  and checked by `make macro-pins`.
 - The cell count (66,400 synthesized) is 66% over the requirements' 40,000. The plan's correction
   to about 64,000 cells at TAPS = 4 with the delay-mapping recipe stands in the specification;
   the locked size limit is 80,000.
@@ -115,14 +126,17 @@ placed database and the floorplan and scan check.
 | `make synth` | ORFS synthesis with the recipe in `flow/config.mk` |
 | `make floorplan`, `scan`, `place`, `cts`, `timing`, `grt`, `antenna`, `route`, `eco`, `finish` | the project's own OpenROAD stages in `flow/`, each saving its database in `build/flow/` (`FLOW_DIR` moves them) |
 | `make gds` | the GDS, streamed by KLayout from the final DEF (the default target) |
-| `make handoff` | abstract LEF, a Liberty model per mode and corner, netlist, SPEF per corner, GDS and stand-alone SDC of both modes in `build/handoff/` |
+| `make release` | after `make signoff`, the whole hand-off from the signed-off database in `build/handoff/` (ODB, DEF, GDS, LEF, Liberty and SDC per mode and corner, netlist, SPEF per corner, reports, manifest), then the model check and a timing run of the delivered views against sign-off |
 | `make model-check` | `scripts/model_check.sh`, each timing model against flat timing of the routed block on sign-off's parasitics |
 | `make lane-skew` | `scripts/lane_skew.sh`, the west band and the east window at every corner against their budgets |
 | `make signoff` | the whole design to GDS, then `signoff run` and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan`, `make check-routed` | `scripts/check_floorplan.tcl` on the placed or the final database |
 | `make scan-shift` | `scripts/scan_shift.sh`, a shift through all eight chains of the final netlist |
-| `make clock-report` | `scripts/clock_report.sh`, clock trees and lanes at every corner on sign-off's parasitics |
+| `make clock-report` | `scripts/clock_report.sh`, each clock tree by level, skew nominal and with OCV, insertion and transitions at every corner on sign-off's parasitics |
+| `make macro-pins` | `scripts/macro_pins.sh`, the worst slew at each group of SRAM inputs and the SRAM arcs that the paths tolerate |
+| `make power-report` | `scripts/power_report.sh`, OpenSTA's power groups beside sign-off's power figures |
+| `make tree-picture` | `runs/clock_tree.png`, the core clock tree over the floorplan |
 | `make latency`, `make xcheck` | the latency report and the four-state check |
 | `make model` | the model's self-checks and the bench's expected data in `tests/cases/` |
 | `make ci` | the CI sequence above |
