@@ -13,7 +13,10 @@ empty, on 7 threads, in 163 min, and ended::
     make signoff: failed: clock-report
 
 Every other own check passed (latency, four-state check, scan shift, lane skew, macro pins,
-routed floorplan check). The core tree meets its skew limit read nominally but misses the skew
+routed floorplan check). ``signoff run signoff/helena_chn.toml --release`` on the same build, from
+a checkout of 13e56b4 (fae5889 with the renewed record) with the locked limits beside it, 6 threads,
+43 min, ended ``SIGNOFF PASS helena_chn: 30 passed; not applicable: frozen, rebuilt, levels,
+faults`` (lock and record included). The core tree meets its skew limit read nominally but misses the skew
 read with OCV at ss by 0.010 ns, so release 1.1 is not tagged. ``runs/signoff.csv`` is the run's
 record (commit 13e56b4).
 

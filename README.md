@@ -34,7 +34,8 @@ inputs, lane and clock reports read with OCV, and `make release`. Its candidate,
 ran `make signoff SIGNOFF_ARGS=--record` in one piece on a clean checkout with `build/` empty, in
 163 min on 7 threads. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at
 ss, tt and ff, and every own check passed except the clock report: the core tree's skew read with
-OCV is 0.710 ns at ss against 0.7 ns (0.499 ns read nominally). The record is
+OCV is 0.710 ns at ss against 0.7 ns (0.499 ns read nominally). `signoff run --release` on the
+same build, beside the locked limits, also ended SIGNOFF PASS (30 checks). The record is
 [runs/release_1_1.rst](runs/release_1_1.rst), and `runs/signoff.csv` is the candidate's (commit
 13e56b4).
 
@@ -77,7 +78,7 @@ estimates.
 | Antennas | no violation | 0 nets | candidate run |
 | DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | candidate run |
 | Timing models | within 0.030 ns of flat timing; east lanes within their own bound | see the release target's record | `make release` on the candidate's build |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks); own checks: all but the clock report | candidate run |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks); own checks: all but the clock report; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | candidate run; `--release` on its build |
 
 ## Open items
 
