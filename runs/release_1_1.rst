@@ -125,8 +125,23 @@ done on placement estimates, and the routes add a spread that it cannot see.
 
 A second sizing of the gates and leaves on global-route parasitics was tried in the global-route
 stage on the validation run's database: it left the leaves spread from 2.889 to 3.254 ns, about
-as before, so it was not routed and not landed. The next step is to size on the routed
-parasitics, in the ECO stage, where the leaves' widths can change with the other resized cells.
+as before, so it was not routed and not landed.
+
+Two scratch sessions on the candidate's routed database with sign-off's ss parasitics tried
+resizing in place, without legalization or new routes, so only the pins' capacitance changed.
+Measured as the latest late arrival at a register clock pin minus the earliest early one (0.765 ns
+before, 0.710 ns once the clock report takes off the 0.055 ns of common path):
+
+- Downsizing the earliest leaves, where their own sinks stayed under the latest, made it worse,
+  0.841 ns after 108 leaves. A smaller leaf lightens its gate, which then speeds the leaf's
+  siblings.
+- Upsizing the cells on the latest branch, one at a time from the leaf upwards, brought it to
+  0.665 ns in 40 changes, nearly all copies of the coefficient gates going from ``sdlclkp_1`` or
+  ``sdlclkp_2`` to the next size. The latest sink moved from ``u_filter`` to ``u_search``.
+
+So the late outliers are weak gate copies that the tree stage chose on placement estimates, and a
+scripted step on the routed database that upsizes the latest branches, legalizes the wider cells
+and routes their nets again is expected to bring the skew read with OCV to about 0.61 ns.
 
 Validation run
 --------------
@@ -258,7 +273,8 @@ Still open
 ----------
 
 - The ``clk`` skew read with OCV is 0.710 ns at ss against 0.7 ns, and 0.499 ns nominal against the
-  aim of about half the budget. Sizing on routed parasitics is the next step (see above).
+  aim of about half the budget. Upsizing the latest branches on the routed database is the next
+  step (see above).
 - The ECO stage's clean-up step for violations that the last detailed route leaves (commit
   f88ea3e) was shown on a copy of the validation run's database only, not in a full run.
 - No manifest was written for the candidate's hand-off, since ``make release`` stopped at the

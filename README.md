@@ -86,8 +86,9 @@ Nothing is pending in sign-off. These stay open:
 
 - The core tree's skew read with OCV is 0.710 ns at ss, 0.010 ns over the 0.7 ns limit, and
   0.499 ns read nominally against the aim of about half the budget. The tree is balanced on
-  placement estimates, and routing adds about 0.2 ns of spread that the sizing cannot see. Release
-  1.1 waits for sizing on routed parasitics.
+  placement estimates, and routing adds about 0.2 ns of spread that the sizing cannot see. In a
+  scratch session on the routed database, upsizing 40 weak gate copies on the latest branches
+  took about 0.1 ns off; release 1.1 waits for that as a scripted step on the routed database.
 - The ECO stage has no step for routing violations that its last detailed route leaves. One run
   ended with 32 (see the release 1.1 record); the candidate ended with none.
 - A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
