@@ -137,7 +137,7 @@ $(FLOW_DIR)/reports/%_lanes.rpt: $(FLOW_DIR)/%.odb $(LANE_SCRIPTS) constraints/h
 	$(LANE_CHECK) --build $(FLOW_DIR)/lanes/$* $< | tee $@
 
 eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reports/eco_lanes.rpt
-$(FLOW_DIR)/eco.odb: $(call sums,$(FLOW_DIR)/route.odb flow/eco.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
+$(FLOW_DIR)/eco.odb: $(call sums,$(FLOW_DIR)/route.odb flow/eco.tcl flow/balance.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
 	@mkdir -p $(FLOW_DIR)/reports
 	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 

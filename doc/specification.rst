@@ -624,6 +624,20 @@ placement parasitics, from the top down:
    ``clkbuf_2``) are sized in the same way as the finer steps.
 
 The latest branch keeps its strongest cells throughout, so balancing never adds insertion delay.
+
+Routing spreads the branches further than placement parasitics show: the release 1.1 candidate
+went from 0.31 ns of nominal skew at placement to 0.50 ns routed, at ss. The ECO stage therefore
+balances the tree once more on the extraction of the routed wires, before its own repair. It takes
+the latest ``clk`` sink at ss, walks up its branch from the leaf, and resizes the first cell whose
+next size up or down in its list (``sdlclkp_1`` to ``sdlclkp_4``; ``clkdlybuf4s15_2``, then
+``clkbuf_2`` to ``clkbuf_16``; ``clkinv_4`` to ``clkinv_16``) leaves the spread no larger and
+either makes it smaller or moves that sink earlier by at least 1 ps. Both neighbours are tried,
+because a smaller ``clkbuf`` is the faster cell on a light leaf net. Where no cell on the latest
+branch helps, the same walk starts from the earliest sink. The spread is the latest late arrival
+less 0.95/1.05 of the earliest late arrival, which stands in for the earliest early arrival since
+the stage holds both the slow and the fast corner. A cell changes size at most twice, and the east
+group's leaf and gate never. The resized cells are legalized and their nets routed again with the
+stage's other changes.
 With the 5% derate and the common-path credit, two sinks of one region differ by the derate on
 their last three stages (about 0.13 ns), and two sinks at opposite ends of the band by the derate
 on six stages (about 0.28 ns), which added to the nominal skew gives the skew read with OCV.

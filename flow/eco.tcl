@@ -83,6 +83,10 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Balance the core clock tree on the extracted parasitics
+source flow/balance.tcl
+balance_clock_tree
+
 # Repair slew and capacitance, then hold, on the extracted parasitics
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.02 -allow_setup_violations
@@ -165,9 +169,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Give each net of a moved cell guides over the span from the cell's old
-# place to its new one, on every routing layer and on the global-route
-# grid, so that the router reaches the new place from the old guides.
+# Give each net of a moved cell, resized or not, guides over the span from
+# the cell's old place to its new one, on every routing layer and on the
+# global-route grid, so that the router reaches the new place from the old
+# guides.
 set grid [expr {round($macro_grid * [$block getDbUnitsPerMicron])}]
 set guide_layers {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -180,7 +185,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name]} continue
   lassign [dict get $cells_before $name] master old_location
-  if {$master ne [[$inst getMaster] getName] || $old_location eq [$inst getLocation]} continue
+  if {$old_location eq [$inst getLocation]} continue
   set box [$inst getBBox]
   lassign $old_location old_x old_y
   set x0 [expr {min($old_x, [$box xMin]) / $grid * $grid}]

@@ -1,0 +1,186 @@
+# Helena-CHN core tree balance on the routed design
+#
+# Sourced by the ECO stage on the routed wires' extraction. The tree stage
+# sizes its levels by delay on placement estimates, and routing spreads the
+# core clock's arrivals further: on the release 1.1 candidate the nominal
+# skew at ss went from 0.31 ns at placement to 0.50 ns routed, and the late
+# end was mostly gate copies that had taken sdlclkp_1 or sdlclkp_2. Each
+# step takes the latest clk sink at ss, walks up its branch from the leaf
+# towards the pin, and resizes the first cell whose neighbour in its kind
+# makes the tree's spread smaller (or, with the spread unchanged, moves the
+# sink earlier). Where no cell on the latest branch helps, the step walks up
+# from the earliest sink instead. The steps end when neither branch has such
+# a cell, or when they run out. The ECO stage then legalizes the resized
+# cells and routes their nets again.
+#
+# The spread is read as the sign-off clock report reads skew with OCV:
+# the latest late arrival less the earliest early one. This session holds
+# the slow and the fast corner, and a pin's min arrival comes from the
+# fast one, so the earliest early arrival at ss is taken as the earliest
+# late arrival times the ratio of the constraints' early and late derates
+# (balance_early_ratio). The common path's credit is left out, as it
+# changes little between steps.
+#
+# The east group (its leaf and the gate copy ahead of it) is never resized,
+# since its leaf also launches east_clk and the lane window is checked
+# after this stage on its own.
+
+# The kinds of tree cell, each from its smallest to its largest; the least
+# gain in ns that a step must bring; the most changes to one cell; the most
+# steps; and the constraints' early derate over their late one
+set balance_kinds {
+  {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+  {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+   sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
+}
+set balance_gain 0.001
+set balance_cell_changes 2
+set balance_steps 300
+set balance_early_ratio [expr {0.95 / 1.05}]
+
+# The clock pins of the core clock's registers and macros
+proc balance_sinks {} {
+  return [all_registers -clock clk -clock_pins]
+}
+
+# The spread, the latest and earliest late arrivals and their pins
+proc balance_spread {sinks} {
+  set latest 0.0
+  set earliest 1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set latest_pin $pin
+    }
+    if {$arrival < $earliest} {
+      set earliest $arrival
+      set earliest_pin $pin
+    }
+  }
+  set spread [expr {$latest - $::balance_early_ratio * $earliest}]
+  return [list $spread $latest $earliest $latest_pin $earliest_pin]
+}
+
+# The cell that drives a pin's net, or NULL at a port
+proc balance_driver {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return NULL
+}
+
+# A tree cell's clock input and output
+proc balance_input {inst} {
+  set input [$inst findITerm CLK]
+  return [expr {$input eq "NULL" ? [$inst findITerm A] : $input}]
+}
+proc balance_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The worst slew on the nets at a cell's clock input and output
+proc balance_slew {inst} {
+  set worst 0.0
+  foreach iterm [list [balance_input $inst] [balance_output $inst]] {
+    foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+  }
+  return $worst
+}
+
+# The neighbours of a tree cell's master in its kind, the larger first
+proc balance_neighbours {master} {
+  foreach kind $::balance_kinds {
+    set index [lsearch -exact $kind $master]
+    if {$index >= 0} {
+      return [lmap other [list [lindex $kind [expr {$index + 1}]] [lindex $kind [expr {$index - 1}]]] {
+        if {$other eq ""} continue
+        set other
+      }]
+    }
+  }
+  return {}
+}
+
+# One step: walk up from the latest sink (towards: -1, to make it earlier)
+# or the earliest one (+1, later), and give the first cell a neighbour in
+# its kind that leaves the spread no larger and either makes it smaller or
+# moves the sink towards the others by the least gain. A smaller clkbuf can
+# be the faster one on a light net, so both neighbours are tried. A cell is
+# resized at most balance_cell_changes times, so the steps end.
+proc balance_step {sinks towards state} {
+  lassign $state spread latest earliest latest_pin earliest_pin
+  set pin [expr {$towards < 0 ? $latest_pin : $earliest_pin}]
+  set before [get_property $pin arrival_max_rise]
+  set inst [balance_driver [sta::sta_to_db_pin $pin]]
+  while {$inst ne "NULL"} {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {$name ni $::balance_fixed && (![dict exists $::balance_counts $name] || [dict get $::balance_counts $name] < $::balance_cell_changes)} {
+      set slew_before [balance_slew $inst]
+      foreach other [balance_neighbours $master] {
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        set new_state [balance_spread $sinks]
+        set new_spread [lindex $new_state 0]
+        set moved [expr {$towards * ([get_property $pin arrival_max_rise] - $before)}]
+        if {$new_spread <= $spread && ($spread - $new_spread >= $::balance_gain || $moved >= $::balance_gain) &&
+            [balance_slew $inst] <= max($slew_before, $::clock_slew_limit)} {
+          dict incr ::balance_counts $name
+          dict incr ::balance_changes "[string map {sky130_fd_sc_hd__ {}} $master] to [string map {sky130_fd_sc_hd__ {}} $other]"
+          puts [format "Balance: %s %s to %s for %s, spread %.3f ns, late arrivals %.3f to %.3f ns" $name \
+            $master $other [get_full_name $pin] $new_spread [lindex $new_state 2] [lindex $new_state 1]]
+          return $new_state
+        }
+      }
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    set inst [balance_driver [balance_input $inst]]
+  }
+  return {}
+}
+
+# Resize on the latest branch, and where that fails on the earliest one,
+# until neither helps or the steps run out
+proc balance_clock_tree {} {
+  set sinks [balance_sinks]
+  set east_leaf [$::block findInst clk_east_leaf]
+  if {$east_leaf eq "NULL"} {
+    error "balance: clk_east_leaf is missing"
+  }
+  set ::balance_fixed [list clk_east_leaf [[balance_driver [balance_input $east_leaf]] getName]]
+  set ::balance_counts {}
+  set ::balance_changes {}
+  set state [balance_spread $sinks]
+  lassign $state spread latest earliest
+  puts [format "Balance: %d clk sinks, late arrivals at ss %.3f to %.3f ns, spread %.3f ns" \
+    [llength $sinks] $earliest $latest $spread]
+  set steps 0
+  while {$steps < $::balance_steps} {
+    set new_state [balance_step $sinks -1 $state]
+    if {![llength $new_state]} {
+      set new_state [balance_step $sinks 1 $state]
+    }
+
+    if {![llength $new_state]} break
+    set state $new_state
+    incr steps
+  }
+  lassign $state spread latest earliest latest_pin earliest_pin
+  puts [format "Balance: %d cell(s) resized, late arrivals at ss %.3f to %.3f ns, spread %.3f ns; %s" \
+    $steps $earliest $latest $spread $::balance_changes]
+  puts "Balance: latest [get_full_name $latest_pin], earliest [get_full_name $earliest_pin]"
+}
