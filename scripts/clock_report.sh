@@ -1,9 +1,7 @@
 #!/usr/bin/env bash
 # Clock and lane reports at every corner
 set -euo pipefail
-
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
+source "$(dirname "$0")/common.sh"
 
 script=scripts/clock_report.tcl
 title="CLOCK REPORT"
@@ -16,18 +14,9 @@ database=""
 sink_slew=0.22
 trunk_slew=0.40
 
-usage() {
-  echo "usage: $0 [--lanes] (--spef-dir DIR | --extract) [--corner NAME]... [--sink-slew NS]"
-  echo "       [--trunk-slew NS] [--threads N] [--build DIR] DATABASE.odb"
-  echo "       corners default to ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; DIR holds CORNER.spef"
-  exit 2
-}
-
-fail() {
-  echo "$title: $*"
-  echo "$title FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--lanes] (--spef-dir DIR | --extract) [--corner NAME]... [--sink-slew NS]
+       [--trunk-slew NS] [--threads N] [--build DIR] DATABASE.odb
+       corners default to ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; DIR holds CORNER.spef"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -45,6 +34,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [ -n "$database" ] || usage
+tag=$title
 [ ${#corners[@]} -gt 0 ] || corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
 if [ -z "$build" ]; then
   build=build/checks/clock
@@ -56,7 +46,7 @@ if [ "$extract" = 1 ] && [ -n "$spef_dir" ]; then
   usage
 fi
 [ "$extract" = 1 ] || [ -n "$spef_dir" ] || fail "give --spef-dir or --extract, placement estimates are not judged"
-command -v openroad > /dev/null || fail "openroad not found"
+need_tools openroad
 [ -f "$database" ] || fail "missing database $database"
 mkdir -p "$build"
 
@@ -70,35 +60,19 @@ for corner in "${corners[@]}"; do
   echo "${title,,}: $corner, log in $log"
   rm -f "$build/$corner.status"
   (
-    status=0
     CLOCK_DATABASE=$database CLOCK_CORNER=$corner CLOCK_PARASITICS=$parasitics CLOCK_BUILD=$build \
       CLOCK_SINK_SLEW=$sink_slew CLOCK_TRUNK_SLEW=$trunk_slew \
-      timeout 1800 openroad -no_init -no_splash -threads "$corner_threads" -exit "$script" \
-      > "$log" 2>&1 || status=$?
+      run_session openroad "$corner_threads" "$script" "$log"
     echo "$status" > "$build/$corner.status"
   ) &
 done
 wait
 
 # collect the verdicts in corner order
+hidden+='\|^\[WARNING ORD-'
 misses=()
 for corner in "${corners[@]}"; do
-  log=$build/$corner.log
   status=$(cat "$build/$corner.status" 2>/dev/null || echo "none")
-  grep -v "^\[INFO\|^\[WARNING ORD-\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
-  verdict=$(tail -n 1 "$log")
-  if [ "$status" = 0 ] && [ "$verdict" = "$title PASS" ]; then
-    continue
-  fi
-  case "$verdict" in
-    "$title FAIL: "*) misses+=("$corner: ${verdict#"$title FAIL: "}") ;;
-    *) misses+=("$corner: session ended with status $status and no verdict") ;;
-  esac
+  collect_corner "$corner" "$build/$corner.log" "$status"
 done
-
-if [ ${#misses[@]} -gt 0 ]; then
-  joined=$(printf '%s; ' "${misses[@]}")
-  echo "$title FAIL: ${joined%; }"
-  exit 1
-fi
-echo "$title PASS"
+give_verdict

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Delivered views timed against sign-off
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag="delivered timing"
+title="DELIVERED TIMING"
 views=build/handoff
 signoff_dir=build/signoff/helena_chn
 build=build/checks/delivered
@@ -13,17 +13,8 @@ jobs=3
 modes=()
 corners=()
 
-usage() {
-  echo "usage: $0 [--views DIR] [--signoff DIR] [--mode func|shift]... [--corner NAME]..."
-  echo "       [--tolerance NS] [--jobs N] [--build DIR]"
-  exit 2
-}
-
-fail() {
-  echo "delivered timing: $*"
-  echo "DELIVERED TIMING FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--views DIR] [--signoff DIR] [--mode func|shift]... [--corner NAME]...
+       [--tolerance NS] [--jobs N] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -41,9 +32,7 @@ done
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
 
-for tool in sta python3; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
+need_tools sta python3
 report=$signoff_dir/report.json
 [ -f "$report" ] || fail "missing sign-off report $report"
 rm -rf "$build"
@@ -73,8 +62,7 @@ for mode in "${modes[@]}"; do
       DELIVERED_SIGNOFF_SDC=$signoff_dir/timing/$mode/$corner/effective.sdc \
       DELIVERED_SETUP=$setup DELIVERED_HOLD=$hold DELIVERED_TOLERANCE=$tolerance \
       DELIVERED_WRITTEN=$build/${mode}_$corner.sdc \
-      timeout 1800 sta -no_init -no_splash -threads 1 -exit scripts/delivered_timing.tcl \
-      > "$build/${mode}_$corner.log" 2>&1 &
+      run_session sta 1 scripts/delivered_timing.tcl "$build/${mode}_$corner.log" &
     started+=("$mode $corner")
   done
 done

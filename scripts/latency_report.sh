@@ -1,20 +1,16 @@
 #!/usr/bin/env bash
 # Channel latency report
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag=latency
+title=LATENCY
+verdict_reason=0
 build=build/checks/latency
 bound=48
 blocks=24
 swaps=()
-
-fail() {
-  echo "latency: $*"
-  echo "LATENCY FAIL"
-  exit 1
-}
+usage_text="usage: $0 [--bound CYCLES] [--blocks N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -23,26 +19,18 @@ while [ $# -gt 0 ]; do
     --blocks) blocks=$2; shift 2 ;;
     --swap) swaps+=("$2"); shift 2 ;;
     --build) build=$2; shift 2 ;;
-    *) echo "usage: $0 [--bound CYCLES] [--blocks N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"; exit 2 ;;
+    *) usage ;;
   esac
 done
 
 # check tools and kit models
-for tool in verilator python3; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-for model in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
-  [ -f "$model" ] || fail "missing kit model $model"
-done
+need_tools verilator python3
+need_kit_models
 
 mkdir -p "$build"
 rm -rf "$build/obj" "$build"/*.log
 
 # list the RTL, with scratch copies swapped in
-tag=latency
 source scripts/rtl_files.sh
 
 # build

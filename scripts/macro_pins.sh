@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Macro pin report at every corner
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag="macro pins"
+title="MACRO PINS"
 build=build/checks/macro_pins
 threads=2
 spef_dir=""
@@ -13,17 +13,8 @@ limit=""
 corners=()
 database=""
 
-usage() {
-  echo "usage: $0 [--corner NAME]... (--spef-dir DIR | --placed) [--limit NS] [--threads N] [--build DIR] DATABASE.odb"
-  echo "       corners default to ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; DIR holds CORNER.spef"
-  exit 2
-}
-
-fail() {
-  echo "macro pins: $*"
-  echo "MACRO PINS FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--corner NAME]... (--spef-dir DIR | --placed) [--limit NS] [--threads N] [--build DIR] DATABASE.odb
+       corners default to ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95; DIR holds CORNER.spef"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -44,7 +35,7 @@ if [ -z "$spef_dir" ] && [ "$placed" = 0 ]; then
   fail "neither --spef-dir nor --placed: a routed database is judged on sign-off's parasitics only"
 fi
 
-command -v openroad > /dev/null || fail "openroad not found"
+need_tools openroad
 [ -f "$database" ] || fail "missing database $database"
 mkdir -p "$build"
 
@@ -55,22 +46,8 @@ for corner in "${corners[@]}"; do
   [ "$placed" = 1 ] || spef=$spef_dir/$corner.spef
   log=$build/$corner.log
   echo "macro pins: $corner, log in $log"
-  status=0
   MACRO_DATABASE=$database MACRO_CORNER=$corner MACRO_SPEF=$spef MACRO_LIMIT=$limit \
-    timeout 1800 openroad -no_init -no_splash -threads "$threads" -exit scripts/macro_pins.tcl \
-    > "$log" 2>&1 || status=$?
-  grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
-  verdict=$(tail -n 1 "$log")
-  case "$status $verdict" in
-    "0 MACRO PINS PASS") ;;
-    *"MACRO PINS FAIL: "*) misses+=("$corner: ${verdict#MACRO PINS FAIL: }") ;;
-    *) misses+=("$corner: session ended with status $status and no verdict") ;;
-  esac
+    run_session openroad "$threads" scripts/macro_pins.tcl "$log"
+  collect_corner "$corner" "$log" "$status"
 done
-
-if [ ${#misses[@]} -gt 0 ]; then
-  joined=$(printf '%s; ' "${misses[@]}")
-  echo "MACRO PINS FAIL: ${joined%; }"
-  exit 1
-fi
-echo "MACRO PINS PASS"
+give_verdict

@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Timing model check against flat timing
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag="model check"
+title="MODEL CHECK"
 build=build/checks/model
 views=build/handoff
 spef_dir=build/signoff/helena_chn/parasitics
@@ -19,17 +19,8 @@ threads=2
 modes=()
 corners=()
 
-usage() {
-  echo "usage: $0 [--views DIR] [--spef-dir DIR] [--database DB.odb] [--mode func|shift]..."
-  echo "       [--corner NAME]... [--tolerance NS] [--east-bound NS] [--threads N] [--build DIR]"
-  exit 2
-}
-
-fail() {
-  echo "model check: $*"
-  echo "MODEL CHECK FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--views DIR] [--spef-dir DIR] [--database DB.odb] [--mode func|shift]...
+       [--corner NAME]... [--tolerance NS] [--east-bound NS] [--threads N] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -49,9 +40,7 @@ done
 [ ${#modes[@]} -gt 0 ] || modes=(func shift)
 [ ${#corners[@]} -gt 0 ] || corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
 
-for tool in openroad sta; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
+need_tools openroad sta
 [ -f "$database" ] || fail "missing database $database"
 mkdir -p "$build"
 
@@ -63,7 +52,6 @@ for mode in "${modes[@]}"; do
     echo "model check: $mode at $corner"
     table=$build/${mode}_$corner.txt
     rm -f "$table"
-    status=0
     # time the routed database in OpenROAD, the model alone in OpenSTA
     for side in flat model; do
       log=$build/${mode}_${corner}_$side.log
@@ -72,9 +60,8 @@ for mode in "${modes[@]}"; do
       MODEL_SIDE=$side MODEL_MODE=$mode MODEL_CORNER=$corner MODEL_TABLE=$table \
         MODEL_DATABASE=$database MODEL_SPEF=$spef_dir/$corner.spef MODEL_SDC=$views/helena_chn.$mode.sdc \
         MODEL_LIB=$views/helena_chn_${mode}_$corner.lib MODEL_TOLERANCE=$tolerance MODEL_EAST_BOUND=$east_bound \
-        timeout 1800 "$tool" -no_init -no_splash -threads "$threads" -exit scripts/model_check.tcl \
-        > "$log" 2>&1 || status=$?
-      grep -v "^\[INFO\|^OpenROAD \|^Features \|^This program\|^license" "$log" || true
+        run_session "$tool" "$threads" scripts/model_check.tcl "$log"
+      show_log "$log"
       [ "$status" = 0 ] || break
     done
     figure=$(grep "^Compared " "$log" || true)
@@ -90,9 +77,4 @@ done
 
 echo "model check summary:"
 printf '  %s\n' "${summary[@]}"
-if [ ${#misses[@]} -gt 0 ]; then
-  joined=$(printf '%s; ' "${misses[@]}")
-  echo "MODEL CHECK FAIL: ${joined%; }"
-  exit 1
-fi
-echo "MODEL CHECK PASS"
+give_verdict

@@ -1,25 +1,16 @@
 #!/usr/bin/env bash
 # Release inputs against sign-off's record
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag="release inputs"
+title="RELEASE INPUTS"
 signoff_dir=build/signoff/helena_chn
 corners=(ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95)
 files=()
 
-usage() {
-  echo "usage: $0 [--signoff DIR] FILE[=RECORDED]..."
-  echo "       every FILE must have the checksum that sign-off recorded for it, or for RECORDED"
-  exit 2
-}
-
-fail() {
-  echo "release inputs: $*"
-  echo "RELEASE INPUTS FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--signoff DIR] FILE[=RECORDED]...
+       every FILE must have the checksum that sign-off recorded for it, or for RECORDED"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -31,7 +22,7 @@ while [ $# -gt 0 ]; do
 done
 [ ${#files[@]} -gt 0 ] || usage
 
-command -v python3 > /dev/null || fail "python3 not found"
+need_tools python3
 report=$signoff_dir/report.json
 [ -f "$report" ] || fail "missing sign-off report $report: run make signoff first"
 

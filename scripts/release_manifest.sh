@@ -1,25 +1,16 @@
 #!/usr/bin/env bash
 # Release manifest
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag="release manifest"
+title="RELEASE MANIFEST"
 signoff_dir=build/signoff/helena_chn
 folder=""
 expected=()
 
-usage() {
-  echo "usage: $0 [--signoff DIR] FOLDER NAME..."
-  echo "       every NAME must be a file in FOLDER that is not empty"
-  exit 2
-}
-
-fail() {
-  echo "release manifest: $*"
-  echo "RELEASE MANIFEST FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--signoff DIR] FOLDER NAME...
+       every NAME must be a file in FOLDER that is not empty"
 
 # read options
 while [ $# -gt 0 ]; do

@@ -1,21 +1,15 @@
 #!/usr/bin/env bash
 # Scan shift simulation
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag=scan_shift
+title="SCAN SHIFT"
 build=build/checks/scan_shift
 seed=1
 limit=900
 positional=()
-usage="usage: $0 [--build DIR] [--seed N] [--limit SECONDS] [NETLIST [CHAIN_LIST]]"
-
-fail() {
-  echo "scan_shift: $*"
-  echo "SCAN SHIFT FAIL: $*"
-  exit 1
-}
+usage_text="usage: $0 [--build DIR] [--seed N] [--limit SECONDS] [NETLIST [CHAIN_LIST]]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -23,25 +17,18 @@ while [ $# -gt 0 ]; do
     --build) build=$2; shift 2 ;;
     --seed) seed=$2; shift 2 ;;
     --limit) limit=$2; shift 2 ;;
-    -*) echo "$usage"; exit 2 ;;
+    -*) usage ;;
     *) positional+=("$1"); shift ;;
   esac
 done
-[ "${#positional[@]}" -le 2 ] || { echo "$usage"; exit 2; }
+[ "${#positional[@]}" -le 2 ] || usage
 netlist=${positional[0]:-build/flow/final.v}
 chain_list=${positional[1]:-build/flow/scan_chains.txt}
 
 # check tools, kit models and inputs
-for tool in iverilog vvp timeout; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
+need_tools iverilog vvp timeout
 icarus=$(iverilog -V 2>&1 | sed -n 1p)
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-for model in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
-  [ -f "$model" ] || fail "missing kit model $model"
-done
+need_kit_models
 [ -f tb/scan_shift_tb.sv ] || fail "missing testbench tb/scan_shift_tb.sv"
 [ -s "$netlist" ] || fail "missing or empty netlist $netlist"
 [ -s "$chain_list" ] || fail "missing or empty chain list $chain_list"

@@ -1,19 +1,15 @@
 #!/usr/bin/env bash
 # Four-state output check
 set -euo pipefail
+source "$(dirname "$0")/common.sh"
 
-root=$(cd "$(dirname "$0")/.." && pwd)
-cd "$root"
-
+tag=xcheck
+title=XCHECK
+verdict_reason=0
 build=build/checks/xcheck
 cycles=4000
 swaps=()
-
-fail() {
-  echo "xcheck: $*"
-  echo "XCHECK FAIL"
-  exit 1
-}
+usage_text="usage: $0 [--cycles N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -21,31 +17,23 @@ while [ $# -gt 0 ]; do
     --cycles) cycles=$2; shift 2 ;;
     --swap) swaps+=("$2"); shift 2 ;;
     --build) build=$2; shift 2 ;;
-    *) echo "usage: $0 [--cycles N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"; exit 2 ;;
+    *) usage ;;
   esac
 done
 
 # check tools and kit models
-for tool in iverilog vvp python3; do
-  command -v "$tool" > /dev/null || fail "$tool not found"
-done
+need_tools iverilog vvp python3
 icarus=$(iverilog -V 2>&1 | sed -n 1p)
 case "$icarus" in
   *"version 13."*) ;;
   *) fail "Icarus Verilog 13 expected, found: $icarus" ;;
 esac
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-for model in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$sram"; do
-  [ -f "$model" ] || fail "missing kit model $model"
-done
+need_kit_models
 
 mkdir -p "$build"
 rm -f "$build"/*.vvp "$build"/*.log
 
 # list the RTL, with scratch copies swapped in
-tag=xcheck
 source scripts/rtl_files.sh
 
 # Move the memory declaration of the SRAM model ahead of its first use, in a
