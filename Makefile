@@ -131,7 +131,7 @@ $(FLOW_DIR)/route.odb: $(call sums,$(FLOW_DIR)/antenna.odb flow/route.tcl $(STAG
 # next stage may start. A stage reruns only when its database changes, so
 # the checks are order-only prerequisites.
 LANE_CHECK := scripts/lane_skew.sh --extract --threads $(NUM_CORES)
-LANE_SCRIPTS := scripts/lane_skew.sh scripts/clock_report.sh scripts/lane_skew.tcl scripts/clock_session.tcl
+LANE_SCRIPTS := scripts/lane_skew.sh scripts/clock_report.sh scripts/common.sh scripts/lane_skew.tcl scripts/clock_session.tcl
 $(FLOW_DIR)/reports/%_lanes.rpt: $(FLOW_DIR)/%.odb $(LANE_SCRIPTS) constraints/helena_chn.func.sdc
 	@mkdir -p $(dir $@)
 	$(LANE_CHECK) --build $(FLOW_DIR)/lanes/$* $< | tee $@
