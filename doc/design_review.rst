@@ -291,10 +291,12 @@ and the bench only gains checks.
      - An inverter H-tree over the band with a clock gate and a leaf on every branch (an
        always-enabled gate copy where a branch has none), cells sized by delay before any trim
        cell, a clock-path transition limit of 0.40 ns in both modes' constraints, and a clock
-       report per level with skew read both ways (see the specification's Clocks section).
-     - ``make clock-report`` on the release 1.1 candidate (fae5889): 0.499 ns nominal and 0.710 ns
-       with OCV at ss, still 0.010 ns over, so open; the tree trials and the before-and-after table
-       in the release 1.1 run record, and the tree picture
+       report per level with skew read both ways (see the specification's Clocks section). The ECO
+       stage balances the tree again on the routed extraction, since routing widened the spread.
+     - ``make clock-report`` on the release 1.1 candidate (fae5889) read 0.499 ns nominal and
+       0.710 ns with OCV at ss, still 0.010 ns over. After the ECO stage's balance, release 1.1
+       (6c9002b) reads 0.406 ns and 0.617 ns. The tree trials, the before-and-after table in the
+       release 1.1 run record, and the tree picture
    * - H3
      - The SRAM view limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns and its other inputs to
        0.5 ns, the flow's copy drops the first and sign-off held those pins to 1.0 ns. The port-1
@@ -316,8 +318,8 @@ and the bench only gains checks.
      - ``make release`` builds the whole hand-off from the signed-off database with a manifest of
        checksums, runs the model check and a timing run on the delivered netlist, SPEF and SDC
        alone against sign-off's worst slacks, and counts every text edit of a model.
-     - ``make release`` on the release 1.1 candidate's build, which stopped at the clock report;
-       its later steps passed when run one by one. Each new check was seen failing once
+     - ``make release`` on the release 1.1 build, which passed with its manifest (on the
+       candidate's build it stopped at the clock report). Each new check was seen failing once
    * - L1
      - The README gave skew and insertion one way only.
      - minor
@@ -354,9 +356,10 @@ and the bench only gains checks.
      - The ECO stage's report parsing and router retries, and the hand-off's Liberty edits, were
        hard to follow.
      - minor
-     - The Liberty edits are short table-driven substitutions, each counted. The ECO stage is
-       unchanged in release 1.1.
-     - ``make release``; the ECO stage is not reworked
+     - The Liberty edits are short table-driven substitutions, each counted. The ECO stage keeps
+       its structure, reads the router's report in one procedure, and takes the tree balance from
+       a file of its own.
+     - ``make release``; the ECO stage's log in the release 1.1 run
 
 Core tree of release 1.1
 ------------------------
@@ -390,8 +393,8 @@ are the result.
      - Branches are balanced first by sizing H3, taps, gates and leaves by delay, from the top
        down, and a trim cell goes only ahead of a gate that is still more than one cell early.
      - clock report at ss, tt and ff on the release 1.1 candidate: the spread grew from 0.31 ns
-       at the tree stage to 0.50 ns routed, so the balance on placement estimates is not enough
-       (open)
+       at the tree stage to 0.50 ns routed, so the balance on placement estimates was not enough.
+       The ECO stage's balance on the routed extraction took it to 0.41 ns in release 1.1
    * - P3
      - The 0.40 ns clock-path limit in the constraints does not hold the register clock pins to
        150 ps at tt, leaves reached 0.181 ns at ss, and clock gate inputs are not register pins.

@@ -388,9 +388,10 @@ A model leaves out the credit for the clock path that the east lanes share with 
 inside the block, from the ``clk`` pin to the east leaf. The model's arc to each lane and its arc
 to ``east_clk`` both contain that path, and your derate takes one late and the other early, so
 the east lanes against ``east_clk`` come out pessimistic by about 10% of the shared path. On the
-release 1.0 database (2568f66) the model's slack on the east lanes lies 0.253 to 0.256 ns below
-flat timing at ss, 0.142 to 0.144 ns at tt and 0.094 to 0.095 ns at ff. Every other port of the
-models lies within 0.030 ns of flat timing.
+release 1.1 database (6c9002b) the model's slack on the east lanes lies 0.234 to 0.237 ns below
+flat timing at ss, 0.133 to 0.134 ns at tt and 0.090 to 0.091 ns at ff (release 1.0: 0.253 to
+0.256, 0.142 to 0.144 and 0.094 to 0.095 ns). Every other port of the models lies within
+0.0016 ns of flat timing.
 
 The block bounds the raw resets' wires inside itself: in functional mode from each reset pin to
 its synchronizer (12.5 ns for ``rst_n`` and ``fe_rst_n``, 50 ns for ``ring_rst_n``), and in shift
@@ -410,8 +411,8 @@ except on the east lanes, which it prints on a line of their own. There the mode
 and late derates over the longest shared path that the 3.5 ns insertion limit allows.
 
 A model's output arc takes your load as if it sat at the block's driver. Every port therefore has
-a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the release
-database every model lies within 0.0015 ns of flat timing in both modes at every corner. Before
+a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the release 1.1
+database every model lies within 0.0016 ns of flat timing in both modes at every corner. Before
 the port buffers, ``scan_out[7]`` was driven from about 490 um inside the block and its model
 was 0.10 ns optimistic at ss.
 
@@ -436,7 +437,7 @@ earliest early data minus late ``fe_clk`` at any flop to the latest late data mi
 path with the flops and take no credit. The band must stay within 1.0 ns, and the OCV-free band
 (late data minus late clock) is given beside it.
 
-.. list-table:: Lane budgets on the release 1.1 candidate's database (fae5889), sign-off's parasitics
+.. list-table:: Lane budgets on the release 1.1 database (commit 6c9002b), sign-off's parasitics
    :header-rows: 1
 
    * - Corner
@@ -497,7 +498,7 @@ The ``clk`` tree must stay within 0.7 ns of skew in both readings and 3.5 ns of 
 the ``fe_clk`` tree within 0.5 ns and 3.0 ns. The ``ring_clk`` tree has no skew or insertion
 limit and is reported only. Every tree is held to the transition limits.
 
-.. list-table:: Clock trees on the release 1.1 candidate's database (fae5889), sign-off's parasitics
+.. list-table:: Clock trees on the release 1.1 database (commit 6c9002b), sign-off's parasitics
    :header-rows: 1
 
    * - Clock
@@ -508,22 +509,22 @@ limit and is reported only. Every tree is held to the transition limits.
      - Skew with OCV (ns)
    * - ``clk``
      - ss
-     - 2.555 to 3.054
+     - 2.555 to 2.961
      - 0.238
-     - 0.499
-     - 0.710
+     - 0.406
+     - 0.617
    * - ``clk``
      - tt
-     - 1.435 to 1.708
+     - 1.435 to 1.667
      - 0.144
-     - 0.273
-     - 0.393
+     - 0.231
+     - 0.351
    * - ``clk``
      - ff
-     - 0.961 to 1.140
+     - 0.961 to 1.118
      - 0.104
-     - 0.178
-     - 0.259
+     - 0.157
+     - 0.238
    * - ``fe_clk``
      - ss
      - 1.417 to 1.465
@@ -537,9 +538,10 @@ limit and is reported only. Every tree is held to the transition limits.
      - 0.229
      - 0.304
 
-The candidate's ``clk`` tree holds 191 delay cells (189 trim cells and the east matched delay),
-and its skew with OCV at ss is 0.010 ns over the 0.7 ns limit. Its nets inside the tree reach
-0.348 ns of transition at ss and its nets to clock pins 0.196 ns. Release 1.0's tree held 653
+The ``clk`` tree holds 191 delay cells (189 trim cells and the east matched delay). The ECO stage
+resized 38 of its cells on the routed extraction, which took its skew at ss from 0.499 ns nominal
+and 0.710 ns with OCV (the release 1.1 candidate, commit fae5889) to the figures above. Its nets
+inside the tree reach 0.348 ns of transition at ss and its nets to clock pins 0.196 ns. Release 1.0's tree held 653
 delay cells and read 0.481 ns nominal and 0.744 ns with OCV at ss, with trunk nets up to 0.769 ns
 of transition.
 
@@ -575,7 +577,7 @@ is its drop with the supply fed only at both ends of every met5 strap, at the we
 edges. Sign-off's static analysis of the release 1.0 layout ran at the typical corner's 1.80 V with
 151.35 mW on the workload and found 7.9 mV on VDD and 8.3 mV on VSS, worst near the clock trunk
 below the north row's centre gap. That is 0.44% and 0.46% of 1.80 V, or 0.49% and 0.52% of the
-slow corner's 1.60 V. On the release 1.1 candidate (146.67 mW) the worst rail dropped 6.5 mV,
+slow corner's 1.60 V. On release 1.1 (146.69 mW) the worst rail dropped 6.5 mV,
 0.36% of 1.80 V or 0.41% of 1.60 V. That leaves about 2.5% of each rail for your grid up to the strap ends. If
 your grid can reach only one end of each strap, the block's share grows to roughly four times as
 much, and you must then feed both ends.
@@ -621,7 +623,7 @@ input slew). The table gives how far the macro's own arcs may grow at ss before 
 worst setup slack, and that slack added to the arc that the path uses, taken at the path where the
 sum is least. A slow-corner view of the macro with slower arcs than these would fail the block.
 
-.. list-table:: SRAM paths at ss, release 1.1 candidate's layout (commit fae5889), sign-off's parasitics, ``scripts/macro_pins.sh``
+.. list-table:: SRAM paths at ss, release 1.1 layout (commit 6c9002b), sign-off's parasitics, ``scripts/macro_pins.sh``
    :header-rows: 1
 
    * - Paths
@@ -629,11 +631,11 @@ sum is least. A slow-corner view of the macro with slower arcs than these would 
      - Arc in the path
      - Largest arc tolerated
    * - Read address, ``addr1`` and ``csb1`` to the rising edge of ``clk1``
-     - +5.96 ns
+     - +6.09 ns
      - setup 0.103 ns
-     - setup 6.06 ns
+     - setup 6.19 ns
    * - Write inputs, ``addr0``, ``din0`` and ``csb0`` to the rising edge of ``clk0``
-     - +4.40 ns
+     - +4.39 ns
      - setup 0.103 ns
      - setup 4.50 ns
    * - Read data, falling edge of ``clk1`` to ``dout1``, half a cycle to the read-data flops
@@ -642,17 +644,15 @@ sum is least. A slow-corner view of the macro with slower arcs than these would 
      - clock-to-output 1.40 ns
 
 ``web0`` and ``wmask0`` are tied, so no path reaches them. The hold slack at the SRAM inputs is at
-least +0.345 ns at ff (``addr1[3]``), against the 0.125 ns that a slow edge may take. The worst
+least +0.340 ns at ff (``addr1[3]``), against the 0.125 ns that a slow edge may take. The worst
 input slew at ss is 0.125 ns on the data pins and 0.196 ns on ``clk0``. In release 1.0
 ``addr1[0]`` and ``addr1[1]`` had no buffer beside the pin and reached 0.53 ns of slew at ss.
 
 Known weaknesses
 ----------------
 
-Release 1.0 is signed off in both modes at every corner, with nothing pending. The release 1.1
-candidate is signed off by sign-off but misses the core tree's skew read with OCV at ss by
-0.010 ns (0.710 ns against 0.7 ns). Setup and hold are signed off with that skew in the paths,
-so the miss is against the tree's own limit. These items still matter to you:
+Releases 1.0 and 1.1 are signed off in both modes at every corner, with nothing pending, and
+release 1.1 passes every own check. These items still matter to you:
 
 * A gap in ``clk`` or ``fe_clk`` too short to empty or fill the FIFO (up to 6 missing ``fe_clk``
   edges or 3 missing ``clk`` edges) shifts the west-to-east delay by that many cycles without any

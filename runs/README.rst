@@ -134,6 +134,26 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0
      - 0
      - 615,499 um2 of cells
+   * - ECO stage's tree balance on a copy of the candidate's routed database (`release_1_1.rst`)
+     - 6c9002b
+     - ECO stage and clock report (kit's max-rule extraction)
+     - -
+     - -
+     - +0.07 (ECO stage's own reading)
+     - 0
+     - 0 after the ECO stage
+     - clk skew 0.407 nominal, 0.617 with OCV
+   * - Release 1.1, ``make signoff`` from a clean clone, moved to 6c9002b before the ECO stage, and
+       ``make release`` (`release_1_1.rst`)
+     - 6c9002b (record 4c6f21a)
+     - SIGNOFF PASS; every own check passed; ``make release`` passed with its manifest;
+       ``signoff run --release`` SIGNOFF PASS (30 checks)
+     - +0.392 (sign-off, east lanes)
+     - 0
+     - +0.034 (shift, ff)
+     - 0
+     - 0
+     - 615,303 um2 of cells; clk skew 0.406 nominal, 0.617 with OCV
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``

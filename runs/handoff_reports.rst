@@ -1,13 +1,13 @@
 Hand-off reports
 ================
 
-Excerpts of the hand-off reports on the release 1.1 candidate's database, built by
-``make signoff`` from a clean checkout of commit fae5889 and written by ``make release`` and its
-steps into ``build/handoff/reports``. The lane-skew, clock, model and delivered-timing reports
-read the parasitics that sign-off extracted in that run, and the latency report simulates the
-RTL. ``make release`` stopped at its clock report (skew with OCV 0.710 ns at ss, see the release
-1.1 record), and its later steps (latency, model views, model check, delivered timing) were then
-run one by one on the same build, so no manifest was written.
+Excerpts of the hand-off reports on the release 1.1 database, built by the release run's
+``make signoff`` (flow of commit 6c9002b, see the release 1.1 record) and written by
+``make release`` into ``build/handoff/reports``, 13 min in all on 7 threads, ending
+``make release: passed in 791 s, manifest build/handoff/manifest.txt``. The lane-skew, clock,
+model and delivered-timing reports read the parasitics that sign-off extracted in that run, and
+the latency report simulates the RTL. The lane-skew and latency reports are equal to the
+candidate's (commit fae5889), whose layout differs only by the ECO stage's tree balance.
 
 Lane skew
 ---------
@@ -55,18 +55,17 @@ pins for every channel, across power-on, three core resets and three front-end r
 Timing models
 -------------
 
-The views took 4 min, the model check 4 min. Each model against true flat timing of the routed
-block, with the east lanes bounded apart::
+Each model against true flat timing of the routed block, with the east lanes bounded apart::
 
     model check summary:
       func ss_100C_1v60: Compared 156 slacks in func at ss_100C_1v60, largest error +0.0016 ns, tolerance 0.030 ns
       func ss_100C_1v60: East lanes, apart from the largest error: model -0.237 to -0.234 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
       func tt_025C_1v80: Compared 156 slacks in func at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
       func tt_025C_1v80: East lanes, apart from the largest error: model -0.134 to -0.133 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
-      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error -0.0009 ns, tolerance 0.030 ns
+      func ff_n40C_1v95: Compared 156 slacks in func at ff_n40C_1v95, largest error +0.0010 ns, tolerance 0.030 ns
       func ff_n40C_1v95: East lanes, apart from the largest error: model -0.091 to -0.090 ns from flat timing with the common path credit, allowed -0.350 to +0.030 ns
-      shift ss_100C_1v60: Compared 38 slacks in shift at ss_100C_1v60, largest error +0.0016 ns, tolerance 0.030 ns
-      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error -0.0010 ns, tolerance 0.030 ns
+      shift ss_100C_1v60: Compared 38 slacks in shift at ss_100C_1v60, largest error +0.0015 ns, tolerance 0.030 ns
+      shift tt_025C_1v80: Compared 38 slacks in shift at tt_025C_1v80, largest error +0.0010 ns, tolerance 0.030 ns
       shift ff_n40C_1v95: Compared 38 slacks in shift at ff_n40C_1v95, largest error +0.0009 ns, tolerance 0.030 ns
     MODEL CHECK PASS
 
@@ -74,18 +73,20 @@ Delivered views
 ---------------
 
 ``make delivered-timing`` loads only the delivered netlist, SPEF and SDC of each mode and corner,
-with the kit's Liberty and SRAM views, and compares the worst slacks with sign-off's::
+with the kit's Liberty and SRAM views, and compares the worst slacks with sign-off's. The
+constraints that it writes differ from sign-off's in 0 of 1,494 lines (func) and 0 of 1,417
+(shift) at every corner::
 
-      func ss_100C_1v60: Worst setup slack 0.391547 ns, sign-off 0.391547 ns, difference -0.000000 ns
-      func ss_100C_1v60: Worst hold slack 0.324141 ns, sign-off 0.324141 ns, difference -0.000000 ns
+      func ss_100C_1v60: Worst setup slack 0.391546 ns, sign-off 0.391546 ns, difference +0.000000 ns
+      func ss_100C_1v60: Worst hold slack 0.358889 ns, sign-off 0.358889 ns, difference -0.000000 ns
       func tt_025C_1v80: Worst setup slack 0.439697 ns, sign-off 0.439697 ns, difference -0.000000 ns
-      func tt_025C_1v80: Worst hold slack 0.156284 ns, sign-off 0.156284 ns, difference +0.000000 ns
-      func ff_n40C_1v95: Worst setup slack 0.441364 ns, sign-off 0.441364 ns, difference +0.000000 ns
-      func ff_n40C_1v95: Worst hold slack 0.073475 ns, sign-off 0.073475 ns, difference -0.000000 ns
-      shift ss_100C_1v60: Worst setup slack 4.083097 ns, sign-off 4.083097 ns, difference -0.000000 ns
-      shift ss_100C_1v60: Worst hold slack 0.144472 ns, sign-off 0.144472 ns, difference -0.000000 ns
-      shift tt_025C_1v80: Worst setup slack 7.975421 ns, sign-off 7.975421 ns, difference +0.000000 ns
+      func tt_025C_1v80: Worst hold slack 0.164332 ns, sign-off 0.164332 ns, difference +0.000000 ns
+      func ff_n40C_1v95: Worst setup slack 0.441364 ns, sign-off 0.441364 ns, difference -0.000000 ns
+      func ff_n40C_1v95: Worst hold slack 0.073474 ns, sign-off 0.073474 ns, difference +0.000000 ns
+      shift ss_100C_1v60: Worst setup slack 4.082884 ns, sign-off 4.082884 ns, difference +0.000000 ns
+      shift ss_100C_1v60: Worst hold slack 0.144467 ns, sign-off 0.144467 ns, difference -0.000000 ns
+      shift tt_025C_1v80: Worst setup slack 7.975333 ns, sign-off 7.975332 ns, difference +0.000001 ns
       shift tt_025C_1v80: Worst hold slack 0.089137 ns, sign-off 0.089137 ns, difference +0.000000 ns
-      shift ff_n40C_1v95: Worst setup slack 9.752738 ns, sign-off 9.752738 ns, difference +0.000000 ns
+      shift ff_n40C_1v95: Worst setup slack 9.752692 ns, sign-off 9.752692 ns, difference +0.000000 ns
       shift ff_n40C_1v95: Worst hold slack 0.034290 ns, sign-off 0.034290 ns, difference -0.000000 ns
     DELIVERED TIMING PASS

@@ -11,8 +11,8 @@ travel on a byte-wide register ring.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of the release 1.1 candidate (commit fae5889, drawn by
-`scripts/layout_picture.py` from `make signoff` on a clean checkout): snapshot macros along the
+The picture shows the routed layout of release 1.1 (commit 6c9002b, drawn by
+`scripts/layout_picture.py` from the release run's `make signoff`): snapshot macros along the
 north edge, spectrum macros along the south edge, each row set back from the core edge behind a
 strip of repeater rows, and the logic in the band between them, west to east along the data flow.
 The core clock tree of the same layout is drawn level by level in
@@ -28,69 +28,69 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 **Release 1.0 is commit 2568f66 (tag release-1.0), signed off.** Its record is
 [runs/release.rst](runs/release.rst).
 
-**Release 1.1 is not released.** It answers the integration review of release 1.0 (H1 to H4, L1
-to L5 in the design review) with a new core clock tree, transition limits on clock nets and SRAM
-inputs, lane and clock reports read with OCV, and `make release`. Its candidate, commit fae5889,
-ran `make signoff SIGNOFF_ARGS=--record` in one piece on a clean checkout with `build/` empty, in
-163 min on 7 threads. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at
-ss, tt and ff, and every own check passed except the clock report: the core tree's skew read with
-OCV is 0.710 ns at ss against 0.7 ns (0.499 ns read nominally). `signoff run --release` on the
-same build, beside the locked limits, also ended SIGNOFF PASS (30 checks). The record is
-[runs/release_1_1.rst](runs/release_1_1.rst), and `runs/signoff.csv` is the candidate's (commit
-13e56b4).
+**Release 1.1 is tag release-1.1 (commit 4c6f21a), signed off.** It answers the integration
+review of release 1.0 (H1 to H4, L1 to L5 in the design review) with a new core clock tree,
+balanced again on the routed extraction, transition limits on clock nets and SRAM inputs, lane
+and clock reports read with OCV, and `make release`. The release run began on a clean clone with
+`build/` empty and ran `make route` on c8a8e87; the clone then moved to 6c9002b, which changes
+only the ECO stage, and `make signoff SIGNOFF_ARGS=--record` went on from there, 163 min in all on
+7 threads. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at ss, tt and ff,
+and every own check passed. `make release` then built and checked the hand-off with its manifest,
+and `signoff run --release` on the same build, beside the locked limits, ended SIGNOFF PASS (30 checks, lock and record included).
+The record is [runs/release_1_1.rst](runs/release_1_1.rst), and `runs/signoff.csv` is the release
+run's.
 
 RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. Release 1.1 changes no
 function.
 
 ## Targets and results
 
-Each figure names its run. "Candidate run" is `make signoff` on a clean checkout of fae5889, with
-sign-off's extracted parasitics. Figures that rest on the SRAM's typical-only timing view are
+Each figure names its run. "Release run" is the release 1.1 run above (flow of commit 6c9002b),
+with sign-off's extracted parasitics. Figures that rest on the SRAM's typical-only timing view are
 estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, candidate run |
+| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, release run |
 | Sweep time | at most 12,288 cycles | 10,049 | same run |
 | Channel search | at most 640 cycles | 497 | same run |
-| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments (51 cycles pin to pin, see the specification) | `make latency` in the candidate run |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | candidate run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | candidate run |
-| Gate simulation | every run on both netlists | 22 of 22 | candidate run |
-| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,499 um2 | candidate run |
-| Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | floorplan stage and goals check, candidate run |
-| Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | candidate run |
-| Hold, func, ss / tt / ff | no negative slack | +0.324 / +0.156 / +0.073 ns | candidate run |
-| Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | candidate run |
-| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.499 / **0.710 (miss)**; tt 0.273 / 0.393; ff 0.178 / 0.259 ns | `make clock-report`, candidate run |
-| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 3.054; tt 1.435 to 1.708; ff 0.961 to 1.140 ns, late; port driver 0.238 ns at ss beside it, not counted | same |
+| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments (51 cycles pin to pin, see the specification) | `make latency` in the release run |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | release run |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run |
+| Gate simulation | every run on both netlists | 22 of 22 | release run |
+| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,303 um2 | release run |
+| Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | floorplan stage and goals check, release run |
+| Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | release run |
+| Hold, func, ss / tt / ff | no negative slack | +0.359 / +0.164 / +0.073 ns | release run |
+| Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | release run |
+| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.406 / 0.617; tt 0.231 / 0.351; ff 0.157 / 0.238 ns | `make clock-report`, release run |
+| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 2.961; tt 1.435 to 1.667; ff 0.961 to 1.118 ns, late; port driver 0.238 ns at ss beside it, not counted | same |
 | Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.048 / 0.121 ns (nominal / OCV), 1.417 to 1.465 ns | same |
 | Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | same |
-| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | candidate run, clocks check |
-| SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | `make macro-pins`, candidate run |
-| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | `make lane-skew`, candidate run |
+| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | release run, clocks check |
+| SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | `make macro-pins`, release run |
+| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | `make lane-skew`, release run |
 | East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | candidate run |
-| Port buffers | every port | 0 ports without a buffer | candidate run |
-| IR drop | 3% per rail | 0.36% (6.5 mV) of 1.80 V at 146.67 mW, fed at both ends of every met5 strap | candidate run |
-| Power | reported | 146.67 mW, clock network 17.29 mW (release 1.0: 151.35 and 21.85 mW) | candidate run, power check |
-| Routing | no violation | 0 violations | candidate run |
-| Antennas | no violation | 0 nets | candidate run |
-| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | candidate run |
-| Timing models | within 0.030 ns of flat timing; east lanes within their own bound | see the release target's record | `make release` on the candidate's build |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks); own checks: all but the clock report; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | candidate run; `--release` on its build |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | release run |
+| Port buffers | every port | 0 ports without a buffer | release run |
+| IR drop | 3% per rail | 0.36% (6.5 mV) of 1.80 V at 146.69 mW, fed at both ends of every met5 strap | release run |
+| Power | reported | 146.69 mW, clock network 17.30 mW (release 1.0: 151.35 and 21.85 mW) | release run, power check |
+| Routing | no violation | 0 violations | release run |
+| Antennas | no violation | 0 nets | release run |
+| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | release run |
+| Timing models | within 0.030 ns of flat timing; east lanes within their own bound | largest error 0.0016 ns; east lanes 0.234 to 0.237 ns pessimistic at ss, within 0.350 ns | `make release` on the release run's build |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release run; `--release` on its build |
 
 ## Open items
 
 Nothing is pending in sign-off. These stay open:
 
-- The core tree's skew read with OCV is 0.710 ns at ss, 0.010 ns over the 0.7 ns limit, and
-  0.499 ns read nominally against the aim of about half the budget. The tree is balanced on
-  placement estimates, and routing adds about 0.2 ns of spread that the sizing cannot see. In a
-  scratch session on the routed database, upsizing 40 weak gate copies on the latest branches
-  took about 0.1 ns off; release 1.1 waits for that as a scripted step on the routed database.
-- The ECO stage has no step for routing violations that its last detailed route leaves. One run
-  ended with 32 (see the release 1.1 record); the candidate ended with none.
+- The core tree's skew read nominally is 0.406 ns at ss, within the 0.7 ns limit but above the
+  aim of about half of it. The ECO stage's balance ended on branches whose cells are at their
+  largest, and it adds no trim cell to the earliest branches.
+- The ECO stage's clean-up rounds for routing violations that its last detailed route leaves were
+  shown on one database copy only (32 violations to 0, see the release 1.1 record); the release
+  run ended with none and did not need them.
 - A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
   `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
   specification and the integration notes tell you to apply `fe_rst_n` after any clock
