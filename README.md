@@ -28,17 +28,17 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 **Release 1.0 is commit 2568f66 (tag release-1.0), signed off.** Its record is
 [runs/release.rst](runs/release.rst).
 
-**Release 1.1 is tag release-1.1 (commit 4c6f21a), signed off.** It answers the integration
-review of release 1.0 (H1 to H4, L1 to L5 in the design review) with a new core clock tree,
-balanced again on the routed extraction, transition limits on clock nets and SRAM inputs, lane
-and clock reports read with OCV, and `make release`. The release run began on a clean clone with
-`build/` empty and ran `make route` on c8a8e87; the clone then moved to 6c9002b, which changes
-only the ECO stage, and `make signoff SIGNOFF_ARGS=--record` went on from there, 163 min in all on
-7 threads. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at ss, tt and ff,
-and every own check passed. `make release` then built and checked the hand-off with its manifest,
-and `signoff run --release` on the same build, beside the locked limits, ended SIGNOFF PASS (30 checks, lock and record included).
-The record is [runs/release_1_1.rst](runs/release_1_1.rst), and `runs/signoff.csv` is the release
-run's.
+**Release 1.1 is tag release-1.1 (commit 4c6f21a), signed off.** It answers the integration review
+of release 1.0 (H1 to H4, L1 to L5 in the design review) with a new core clock tree, balanced again
+on the routed extraction, transition limits on clock nets and SRAM inputs, lane and clock reports
+read with OCV, and `make release`. The release run began on a clean clone with `build/` empty and
+ran `make route` on c8a8e87; the clone then moved to 6c9002b, which changes only the ECO stage, and
+`make signoff SIGNOFF_ARGS=--record` went on from there, 163 min in all on 7 threads. `signoff run`
+ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at ss, tt and ff, and every own check
+passed. `make release` then built and checked the hand-off with its manifest, and `signoff run
+--release` on the same build, beside the locked limits, ended SIGNOFF PASS (30 checks, lock and
+record included). The record is [runs/release_1_1.rst](runs/release_1_1.rst), and
+`runs/signoff.csv` is the release run's.
 
 RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. Release 1.1 changes no
 function.
