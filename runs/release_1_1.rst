@@ -32,7 +32,9 @@ placement 13 min, tree 3 min, timing repair 2 min, global routing 23 min, antenn
 routing 32 min, the lane check on the routed database 1 min, the ECO stage 30 min, its lane check
 2 min and finishing 2 min, then ``signoff run`` 40 min and the own checks 10 min. The stages up to
 detailed routing printed the same logs as the candidate's run of fae5889 below, apart from run
-times. Detailed routing ended with 0 violations, and the ECO stage printed::
+times. Their databases up to timing repair are equal byte for byte. From global routing on they
+differ from the candidate's (36 bytes longer, and shifted from about the middle of the file),
+although the stages' logs, including wire length, vias and violations, agree. Detailed routing ended with 0 violations, and the ECO stage printed::
 
     ECO before: 2 slew and capacitance violations
     Balance: 6878 clk sinks, late arrivals at ss 2.680 to 3.167 ns, spread 0.742 ns
