@@ -21,7 +21,7 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 SRAM_KIT_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 SRAM_LEF := $(FLOW_DIR)/views/$(SRAM).lef
-SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB := $(FLOW_DIR)/views/$(SRAM)_ss_100C_1v60.lib
 
 OPENROAD := openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 SIGNOFF_CONFIG := signoff/helena_chn.toml
@@ -41,19 +41,16 @@ $(SUM_DIR)/%.md5: % FORCE
 sums = $(addprefix $(SUM_DIR)/,$(addsuffix .md5,$(1)))
 
 # Run-time SRAM views
-# The flow's Liberty copy holds every SRAM input to the block's own slew
-# limit in place of the view's 0.04 ns on addr0, addr1 and wmask0, which no
-# cell meets at the slow corner and which would stop repair_design. Each
-# edit is counted, so a changed view stops here.
+# The kit has a typical Liberty view only. flow/sram_views.py writes one for
+# each corner, scaled as the kit's own cells scale, and holds every input to
+# the block's slew limit in place of the view's 0.04 ns.
 SRAM_INPUT_SLEW := 0.25
-$(SRAM_LIB): $(SRAM_KIT_LIB)
+CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+SRAM_VIEWS := $(CORNERS:%=$(FLOW_DIR)/views/$(SRAM)_%.lib)
+$(SRAM_VIEWS) &: $(SRAM_KIT_LIB) $(call sums,flow/sram_views.py)
 	@mkdir -p $(dir $@)
-	awk -v limit=$(SRAM_INPUT_SLEW) ' \
-	  /max_transition *: *0\.04 *;/ { dropped++; next } \
-	  /direction *: *input *;/ { print; print "        max_transition : " limit " ;"; added++; next } \
-	  { print } \
-	  END { if (dropped != 3 || added != 9) { print "SRAM view: dropped " dropped + 0 " of 3 limits, set " added + 0 " of 9" > "/dev/stderr"; exit 1 } }' \
-	  $< > $@
+	python3 flow/sram_views.py --cell-lib-dir $(KIT)/sky130_fd_sc_hd/lib --sram-lib $(SRAM_KIT_LIB) \
+	  --input-slew $(SRAM_INPUT_SLEW) --out-dir $(FLOW_DIR)/views
 
 # The LEF copy gives every input pin a gate area, so that antenna repair
 # protects the nets into the macro.
@@ -61,7 +58,7 @@ $(SRAM_LEF): $(SRAM_KIT_LEF)
 	@mkdir -p $(dir $@)
 	awk '/^ *PIN /{pin=1} pin && /DIRECTION INPUT/{print; print "      ANTENNAGATEAREA 0.06 ;"; pin=0; next} /^ *PORT/{pin=0} {print}' $< > $@
 
-views: $(SRAM_LEF) $(SRAM_LIB)
+views: $(SRAM_LEF) $(SRAM_VIEWS)
 .PHONY: views
 
 # Synthesis
@@ -70,7 +67,7 @@ FLOW_SDC := constraints/helena_chn.flow.sdc constraints/helena_chn.func.sdc
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk $(FLOW_SDC)
 
 synth: $(FLOW_DIR)/synth.odb
-$(FLOW_DIR)/synth.odb: $(call sums,$(SYNTH_INPUTS)) $(SRAM_LEF) $(SRAM_LIB)
+$(FLOW_DIR)/synth.odb: $(call sums,$(SYNTH_INPUTS) $(SRAM_LIB)) $(SRAM_LEF)
 	@mkdir -p $(LOG_DIR)
 	rm -rf $(FLOW_DIR)/orfs
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile synth \
@@ -87,7 +84,7 @@ $(FLOW_DIR)/synth.odb: $(call sums,$(SYNTH_INPUTS)) $(SRAM_LEF) $(SRAM_LIB)
 	cp $(ORFS_RESULTS)/1_synth.odb $@
 
 # Own stages, each from the database of the stage before
-STAGE_SETUP := flow/load.tcl flow/settings.tcl
+STAGE_SETUP := flow/load.tcl flow/settings.tcl $(SRAM_VIEWS)
 
 floorplan: $(FLOW_DIR)/floorplan.odb
 $(FLOW_DIR)/floorplan.odb: $(call sums,$(FLOW_DIR)/synth.odb flow/floorplan.tcl $(STAGE_SETUP) $(FLOW_SDC))

@@ -35,9 +35,6 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM has a typical Liberty view only, so it carries a 10% derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # Slew limit for the whole design. The SRAM inputs are held to 0.25 ns by
 # the flow's copy of the SRAM view instead, because the timer here takes no

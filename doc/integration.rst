@@ -382,7 +382,7 @@ three resets.
 Derate the model as you derate your own cells, with a cell derate of 5% early and late. The
 model's clock-to-output arcs are written without derate and take yours. Its input checks are
 written with the block's own 5% derate on the paths inside the block, so your derate does not
-change them. The SRAM's 10% derate is inside the model.
+change them. The SRAM's corner views are inside the model.
 
 A model leaves out the credit for the clock path that the east lanes share with ``east_clk``
 inside the block, from the ``clk`` pin to the east leaf. The model's arc to each lane and its arc
@@ -612,10 +612,12 @@ edge of ``east_clk``, so sample them away from it, for example on the falling ed
 SRAM views
 ----------
 
-The SRAM macro has a typical Liberty view only (``TT_1p8V_25C``). The block reads it at every
-corner with a 10% derate on the macro's delay arcs, so every figure that involves a macro, inside
-the block or in the timing models, is an estimate. The derate does not reach the macro's setup and
-hold checks, which stay at the view's values (0.103 ns of setup on every input).
+The kit has a typical Liberty view of the SRAM macro only (``TT_1p8V_25C``). The block derives a
+view for each corner from it, with the delays and transitions scaled by 2.17 at ss and 0.43 at ff
+and each check scaled the same way unless that eases it (specification, Macro rows). The hand-off
+holds the three views (``sky130_sram_2kbyte_1rw1r_32x512_8_CORNER.lib``), and the models and
+figures of the block use them. Every figure that involves a macro is therefore an estimate from
+scaled typical data. Read the same views at the chip, or views of your own that are no kinder.
 
 Every SRAM input is driven by a buffer beside its pin and held to 0.25 ns of slew, within which
 the specification bounds the error of the view's flat tables to 0.125 ns of setup or hold (Macro

@@ -940,13 +940,45 @@ Soft blockages keep global placement out of the macro rows, so no flop and no ga
 there. Each gap carries at most 53 macro nets, against 145 to 150 vertical tracks on met2 and met4
 after the global-route adjustment, and the floorplan check holds that share under half.
 
-The macro has a typical Liberty view only (TT, 1.8 V, 25 C). The constraints derate its delay
-arcs by 10% (``-cell_delay``), which leaves its setup and hold checks at the view's values, and
-every timing figure on a macro path is an estimate. In that view read data leave ``dout1`` 0.38
-to 0.53 ns after the falling edge of ``clk1``, and ``dout1`` may carry 27.6 fF, so a read leaves
-a little under half a period to the read-data flop (estimate). The read-data flops of the engine
-and the spectrum unit therefore sit next to the port 1 pins. The write inputs come from flops in
-the band through the gaps and have a full period.
+The kit has a typical Liberty view of the macro only (TT, 1.8 V, 25 C). The flow derives a view
+for each corner from it (``flow/sram_views.py``, run by ``make views``), which the flow, sign-off
+and the hand-off all read. Each view scales the delay and transition tables by the corner's
+factor, and each setup, hold, pulse-width and period check by the same factor unless that eases
+the check, in which case the check keeps its typical value. The factor is taken from the kit's own
+cells. Over the 124,500 delay entries of the ``sky130_fd_sc_hd`` views, each compared with its tt
+value at the tt table's points, the ratio has a median of 1.79 at ss and 0.65 at ff. A slow corner
+binds setup, so its factor is the ratio that nine entries in ten stay below, and a fast corner
+binds hold, so its factor is the one that nine in ten stay above:
+
+.. list-table:: SRAM view factors
+   :header-rows: 1
+
+   * - Corner
+     - Delays and transitions
+     - Setup, pulse width, period
+     - Hold (typical -0.056 ns)
+   * - ss_100C_1v60
+     - x 2.17
+     - x 2.17
+     - typical
+   * - tt_025C_1v80
+     - x 1.00
+     - x 1.00
+     - typical
+   * - ff_n40C_1v95
+     - x 0.43
+     - typical
+     - x 0.43 (-0.024 ns)
+
+The macro then carries the same 5% derate as every other cell. At ss read data leave ``dout1``
+0.83 to 1.15 ns after the falling edge of ``clk1`` (0.38 to 0.53 ns in the typical view), and
+``dout1`` may carry 27.6 fF, so a read leaves a little under half a period to the read-data flop.
+The read-data flops of the engine and the spectrum unit therefore sit next to the port 1 pins.
+The write inputs come from flops in the band through the gaps and have a full period. On release
+1.1's layout and sign-off parasitics, ``make macro-pins`` with these views gives +0.348 ns on the
+half-cycle read at ss (a clock-to-output of up to 1.404 ns tolerated, against 1.066 ns in the
+view), +4.273 ns on the write inputs and +5.964 ns on the read address, and at least +0.308 ns of
+input hold at ff.
 
 Macro input slew
 ~~~~~~~~~~~~~~~~

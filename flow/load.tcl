@@ -3,15 +3,16 @@
 source flow/settings.tcl
 
 # Read the slow corner, or the slow and fast corners where a stage repairs
-# hold. The SRAM has a typical view only, which serves both.
+# hold, each with the SRAM view for its corner
 set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
-set sram_lib $views_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set sram_view $views_dir/sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lib ${sram_view}_ss_100C_1v60.lib
 if {[info exists ::hold_corners] && $::hold_corners} {
   define_corners slow fast
   read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
   read_liberty -corner slow $sram_lib
   read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
-  read_liberty -corner fast $sram_lib
+  read_liberty -corner fast ${sram_view}_ff_n40C_1v95.lib
 } else {
   read_liberty $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
   read_liberty $sram_lib

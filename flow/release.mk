@@ -4,7 +4,7 @@
 
 HANDOFF_DIR := build/handoff
 HANDOFF_MODES := func shift
-HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_CORNERS := $(CORNERS)
 HANDOFF_JOBS := 3
 SIGNOFF_OUT := build/signoff/helena_chn
 SIGNED_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds constraints/helena_chn.func.sdc constraints/helena_chn.shift.sdc
@@ -14,7 +14,8 @@ HANDOFF_NAMES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_
 HANDOFF_VIEWS := $(addprefix helena_chn.,odb def v lef gds) \
   $(HANDOFF_CORNERS:%=helena_chn_%.spef) \
   $(HANDOFF_NAMES:%=helena_chn_%.sdc) \
-  $(HANDOFF_NAMES:%=helena_chn_%.lib)
+  $(HANDOFF_NAMES:%=helena_chn_%.lib) \
+  $(HANDOFF_CORNERS:%=$(SRAM)_%.lib)
 HANDOFF_REPORTS := $(addprefix reports/,lane_skew.txt clock_report.txt latency.txt model_check.txt delivered_timing.txt)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_NAMES:%=helena_chn_%.model.sdc) $(HANDOFF_REPORTS)
 
@@ -56,6 +57,8 @@ $(HANDOFF_DIR)/helena_chn.gds:
 	cp $(FLOW_DIR)/final.gds $@
 $(HANDOFF_DIR)/helena_chn_%.spef:
 	cp $(SIGNOFF_OUT)/parasitics/$*.spef $@
+$(HANDOFF_DIR)/$(SRAM)_%.lib: $(FLOW_DIR)/views/$(SRAM)_%.lib
+	cp $< $@
 
 # Views written from the database, each OpenROAD session on one thread
 HANDOFF_SESSION := HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PARASITICS=$(SIGNOFF_OUT)/parasitics \
@@ -72,7 +75,7 @@ $(HANDOFF_DIR)/helena_chn_%.sdc:
 
 # Each model in a session of its own, since a session with several corners
 # loaded gives a fast view slow delays
-$(HANDOFF_DIR)/helena_chn_%.lib: $(HANDOFF_DIR)/helena_chn_%.sdc $(SRAM_LIB)
+$(HANDOFF_DIR)/helena_chn_%.lib: $(HANDOFF_DIR)/helena_chn_%.sdc $(SRAM_VIEWS)
 	HANDOFF_STEP=model HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  $(HANDOFF_SESSION) -log $(LOG_DIR)/handoff_model_$*.log flow/handoff.tcl
 

@@ -13,7 +13,7 @@ set database $::env(CLOCK_DATABASE)
 set corner $::env(CLOCK_CORNER)
 set parasitics $::env(CLOCK_PARASITICS)
 set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_$corner.lib
 set inputs [list $cell_lib $sram_lib $database]
 if {$parasitics ne "extract"} {
   lappend inputs $parasitics
@@ -27,7 +27,7 @@ puts "Reading $database at $corner"
 
 # Load one corner only, so that no figure mixes corners
 read_liberty $cell_lib
-puts "Reading $sram_lib at $corner too: the SRAM has a typical view only, so its figures are estimates"
+puts "Reading $sram_lib, derived from the typical view"
 read_liberty $sram_lib
 read_db $database
 set block [ord::get_db_block]

@@ -16,7 +16,7 @@ if {[catch {
   set corner $::env(DELIVERED_CORNER)
   set kit $::env(PDK_ROOT)/sky130A/libs.ref
   set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-  set sram_lib $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  set sram_lib $views/sky130_sram_2kbyte_1rw1r_32x512_8_$corner.lib
   set netlist $views/helena_chn.v
   set spef $views/helena_chn_$corner.spef
   set sdc $views/helena_chn_${mode}_$corner.sdc

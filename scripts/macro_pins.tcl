@@ -86,7 +86,7 @@ if {[catch {
   set spef [expr {[info exists ::env(MACRO_SPEF)] ? $::env(MACRO_SPEF) : ""}]
   set trial_limit [expr {[info exists ::env(MACRO_LIMIT)] ? $::env(MACRO_LIMIT) : ""}]
   set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-  set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+  set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_$corner.lib
   set sdc constraints/helena_chn.func.sdc
   foreach file [concat $cell_lib $sram_lib $database $spef $sdc] {
     if {![file isfile $file]} {
@@ -98,7 +98,7 @@ if {[catch {
   # Load one corner only
   puts "Reading $cell_lib"
   read_liberty $cell_lib
-  puts "Reading $sram_lib, the typical view, at $corner as well"
+  puts "Reading $sram_lib, derived from the typical view"
   read_liberty $sram_lib
   read_db $database
 

@@ -15,10 +15,12 @@ sdc = ["constraints/helena_chn.func.sdc"]
 name = "shift"
 sdc = ["constraints/helena_chn.shift.sdc"]
 
-# SRAM, with the run-time LEF whose inputs carry antenna gate area
+# SRAM, with the run-time LEF whose inputs carry antenna gate area, and the
+# views that the flow derives for each corner from the typical one
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { slow = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ss_100C_1v60.lib", typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_tt_025C_1v80.lib", fast = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_ff_n40C_1v95.lib" }
 
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
