@@ -677,11 +677,88 @@ limit, and the ring budgets count from its mean arrival at the registers.
    * - ``u_spec/u_spectrum_gate``
      - power, accumulation, floor, peak and compare, and the spectrum read-data flops
      - the power pipeline or the compare is busy, or a ring read of the spectrum is in flight
+   * - ``u_snap_N/u_write_gate``, ``u_spec_N/u_write_gate``
+     - ``clk0`` of macro N (write port)
+     - the port's chip select is asserted (``w_en``)
+   * - ``u_snap_N/u_read_gate``, ``u_spec_N/u_read_gate``
+     - ``clk1`` of macro N (read port)
+     - the port's chip select is asserted (``r_en``)
 
 Every gate is a ``sky130_fd_sc_hd__sdlclkp_4`` in the ``clock_gate`` wrapper, with ``scan_en`` on
-its test enable. The macros take the ungated ``clk``, and their chip selects stop them between
-accesses. Between sweeps the snapshot writer, the engine and the spectrum logic stay idle with
-their gates closed.
+its test enable. Between sweeps the snapshot writer, the engine and the spectrum logic stay idle
+with their gates closed.
+
+Macro port clocks
+^^^^^^^^^^^^^^^^^
+
+Each port of each macro has a clock gate of its own in the ``sram_512x32`` wrapper. Its enable is
+the port's chip select, uninverted (``w_en`` for ``clk0``, ``r_en`` for ``clk1``), so the gate
+passes exactly the rising edges at which the macro samples its chip select asserted, and the
+falling edge after each. The macro itself sees the same accesses as with a free clock. The reason
+is power. The macro's view charges 13.81 pJ on every rising and every falling edge of each clock
+pin, whatever the chip select, which is 2.21 mW a port at 80 MHz and 35.35 mW for the sixteen
+ports. The release 1.1 power report (OpenSTA's groups at tt on the workload's activity) gives the
+eight macros 35.49 mW of 105.67 mW, leakage included. In the macro itself the input registers and
+clock buffers also switch on every edge, so a stopped clock saves power in silicon too, though the
+view can't say how much.
+
+The saving follows from each port's share of cycles with its chip select asserted in the workload
+window of the release 1.1 sign-off run:
+
+.. list-table:: Macro port power at tt on the workload, estimate
+   :header-rows: 1
+
+   * - Ports
+     - Access share
+     - Free clock
+     - Gated clock
+   * - snapshot write, 4 ports
+     - 23.8%
+     - 8.84 mW
+     - 2.11 mW
+   * - snapshot read, 4 ports
+     - 23.8%
+     - 8.84 mW
+     - 2.11 mW
+   * - spectrum write, 4 ports
+     - 3.4%
+     - 8.84 mW
+     - 0.30 mW
+   * - spectrum read, 4 ports
+     - 1.7 to 1.8%
+     - 8.84 mW
+     - 0.16 mW
+   * - all sixteen
+     -
+     - 35.35 mW
+     - 4.67 mW
+
+The estimate is 30.7 mW less macro power, about a fifth of the block's 146.69 mW at sign-off. The
+leaf and the wire out to each macro pin stop with the gate, which takes a little more off the
+clock network. Sign-off's own 5 mW a macro for the grid is a requirement and does not change.
+
+The gate takes the place of the always-enabled gate copy on the macro pin's branch. It stands
+beside the pin's leaf at the band edge, so the branch keeps its seven stages and the tree gains
+no level. The tree stage builds it like any other gate with one leaf, and the leaf still serves
+the pin alone. The gate's clock comes one stage ahead of the flops' clocks, so its enable has
+about 0.4 ns less setup time at ss than a flop path from the same register. The enables are
+decoded from engine and spectrum registers in at most a few gates, well inside that.
+
+In shift mode ``scan_en`` opens every port gate, as the always-enabled copy did, so the macros are
+clocked as before. The macros hold no scan flop.
+
+Read data between accesses
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The design uses ``dout1`` only in the cycle after a read of that port, when the read-data flops of
+the engine or the spectrum unit take it, and a mux on the registered macro index picks the one
+that was read. The flops take all four macros' data on every edge of their gated clock, so a
+macro that was not read gives them stale or unknown data that nothing selects. With a free clock
+the kit's model sets ``dout1`` unknown 1 ns after every rising edge and loads it after the falling
+edge of a read. With a gated clock it keeps the last read data between reads. Neither reaches a
+port. The four-state check therefore sets ``dout1`` of every macro unknown 1 ns after every
+``clk`` edge, as the model does with a free clock, so that it still shows that no output depends
+on ``dout1`` between reads.
 
 Clock transition limit
 ^^^^^^^^^^^^^^^^^^^^^^
