@@ -951,10 +951,11 @@ the band through the gaps and have a full period.
 Macro input slew
 ~~~~~~~~~~~~~~~~
 
-The view gives its setup, hold and clock-to-output arcs for input slews of 1.25 to 40 ps only, with
-the same value across that range. It limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which
-no kit cell drives at ss, and every other input to 0.5 ns. Any slower edge is an extrapolation, so
-every macro input, clocks included, is held to a limit of the block's own:
+The view gives its setup, hold and clock-to-output arcs for input slews of 0.00125, 0.005 and
+0.04 ns only, with the same value across that range. It limits ``addr0``, ``addr1`` and ``wmask0``
+to 0.04 ns, which is the largest index of those tables, and every other input to 0.5 ns. Any
+slower edge is an extrapolation, so every macro input, clocks included, is held to a limit of the
+block's own:
 
     macro input slew limit = 0.25 ns, at every corner
 
@@ -967,8 +968,16 @@ which 0.25 ns reads as 0.33 ns, below its own 0.5 ns.
 
 The buffering meets the limit with margin. Every input has a ``buf_2`` beside its pin, which drives
 the 6.9 fF pin and a short stub, about 10 to 15 fF in all, with 0.10 to 0.13 ns of slew at ss from
-the kit's tables. The clock tree of release 1.0 (commit 2568f66) reaches ``clk0`` and ``clk1`` with
-at most 0.12 ns at ss.
+the kit's tables. In release 1.1 (the run recorded in commit 4c6f21a) ``make macro-pins`` read at
+most 0.125 ns on the data and address inputs and 0.196 ns on ``clk0`` at ss.
+
+The view's own 0.04 ns could be met, but only with a strong inverter beside each of the 176 pins
+that carry it (22 on each macro). In the kit's ss tables a ``clkinv_16`` driving 8 fF gives 0.025
+to 0.033 ns while its own input slew stays within 0.1 ns, and it passes 0.04 ns at an input slew
+of about 0.14 ns. Its input is 38 fF, more than five times the macro pin, so every such inverter
+would need a strong driver of its own. Instead, the block takes the 0.25 ns limit, with the setup
+and hold room above and the arcs that the paths tolerate (``make macro-pins``), as the basis for
+every macro figure.
 
 The flow's copy of the view (``make views``) sets 0.25 ns on all nine inputs in place of the
 view's limits, so repair holds every stage to it. The timer here takes no slew limit on a pin, so

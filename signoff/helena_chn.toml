@@ -22,7 +22,7 @@ lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*/u_macro/addr0*", "u_*/u_macro/addr1*", "u_*/u_macro/wmask0*"]
-reason = "The SRAM view limits these inputs to 0.04 ns of slew, which no kit cell drives at the slow corner. The specification's limit for every SRAM input is 0.25 ns (Macro input slew), which the flow's copy of the view sets for repair and make macro-pins checks on sign-off's parasitics at every corner; the SDC's design-wide 1.0 ns is the nearest limit this check can hold them to, because the timer takes no slew limit on a pin."
+reason = "The view's 0.04 ns on these inputs equals the largest input-slew index of its tables (0.00125, 0.005 and 0.04 ns), so every macro figure at the design's slews (0.125 ns on addr0 and addr1, 0.196 ns on clk0 at ss in release 1.1) is the view's extrapolation. Meeting it would take a strong inverter beside each of the 176 pins (22 on each of the 8 macros). A clkinv_16 into 8 fF gives 0.025 to 0.033 ns at ss in the kit's tables while its own input slew stays within 0.1 ns, and its 38 fF input needs a driver of its own. The basis is instead the specification's limit of 0.25 ns for every SRAM input (Macro input slew), which the flow's copy of the view sets for repair and make macro-pins checks on sign-off's parasitics at every corner, together with the setup and hold room and the arcs that the paths tolerate. The SDC's design-wide 1.0 ns is the nearest limit this check can hold them to, because the timer takes no slew limit on a pin."
 
 # Scan ports in functional mode, where they are idle: half the core period
 # each side, as the shift budget is half the shift period
