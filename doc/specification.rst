@@ -1041,7 +1041,7 @@ and ``VSS`` pins are on met5. Tap cells are at most 14 um apart in every row. Si
 met1 to met4 only, and clock nets on met3 and met4. The grid must keep the static IR drop within
 3% of each rail, with 5 mW for each macro.
 
-Sign-off's static analysis of the release 1.0 layout (commit 2568f66), fed at both ends of every
-met5 strap, ran at the typical corner's 1.80 V with the 151.35 mW of the workload. It found a
-worst drop of 7.9 mV on ``VDD`` and 8.3 mV on ``VSS``, which is 0.44% and 0.46% of 1.80 V, or
-0.49% and 0.52% of the slow corner's 1.60 V.
+Sign-off's static analysis of release 1.1 (the run recorded in commit 4c6f21a), fed at both ends
+of every met5 strap, ran at the typical corner's 1.80 V with the 146.69 mW of the workload. It
+found a worst drop of 6.52 mV on ``VDD`` and 6.49 mV on ``VSS``. That is 0.36% of 1.80 V on
+either rail, or 0.41% of the slow corner's 1.60 V.

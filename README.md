@@ -73,7 +73,7 @@ estimates.
 | East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | same |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | release run |
 | Port buffers | every port | 0 ports without a buffer | release run |
-| IR drop | 3% per rail | 0.36% (6.5 mV) of 1.80 V at 146.69 mW, fed at both ends of every met5 strap | release run |
+| IR drop | 3% per rail | 6.5 mV, 0.36% of 1.80 V and 0.41% of the ss corner's 1.60 V, at 146.69 mW, fed at both ends of every met5 strap | release run |
 | Power | reported | 146.69 mW, clock network 17.30 mW (release 1.0: 151.35 and 21.85 mW) | release run, power check |
 | Routing | no violation | 0 violations | release run |
 | Antennas | no violation | 0 nets | release run |
