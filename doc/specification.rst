@@ -1045,3 +1045,12 @@ Sign-off's static analysis of release 1.1 (the run recorded in commit 4c6f21a), 
 of every met5 strap, ran at the typical corner's 1.80 V with the 146.69 mW of the workload. It
 found a worst drop of 6.52 mV on ``VDD`` and 6.49 mV on ``VSS``. That is 0.36% of 1.80 V on
 either rail, or 0.41% of the slow corner's 1.60 V.
+
+The antenna rules are ratios of wire area to gate area, and the kit's SRAM LEF gives the macro's
+inputs no gate area, so a net into a macro would have no gate to be measured against. The flow's
+copy of the LEF (``make views``) therefore declares 0.06 um2 of gate on each of the 59 inputs. A
+declared area below the real one overstates the ratio, so the figure is safe while it stays below
+every real gate. The SRAM layout, measured with KLayout, has 0.600 um2 of gate behind every data,
+address, mask and select input and 0.222 um2 behind ``clk0`` and ``clk1``, with no diffusion on any
+input net. The 0.06 um2 is therefore at most 27% of a real gate, and it is also below the smallest
+input of any sky130hd cell (0.126 um2).

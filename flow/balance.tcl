@@ -1,50 +1,30 @@
-# Helena-CHN core tree balance on the routed design
-#
-# Sourced by the ECO stage on the routed wires' extraction. The tree stage
-# sizes its levels by delay on placement estimates, and routing spreads the
-# core clock's arrivals further: on the release 1.1 candidate the nominal
-# skew at ss went from 0.31 ns at placement to 0.50 ns routed, and the late
-# end was mostly gate copies that had taken sdlclkp_1 or sdlclkp_2. Each
-# step takes the latest clk sink at ss, walks up its branch from the leaf
-# towards the pin, and resizes the first cell whose neighbour in its kind
-# makes the tree's spread smaller (or, with the spread unchanged, moves the
-# sink earlier). Where no cell on the latest branch helps, the step walks up
-# from the earliest sink instead. The steps end when neither branch has such
-# a cell, or when they run out. The ECO stage then legalizes the resized
-# cells and routes their nets again.
-#
-# The spread is read as the sign-off clock report reads skew with OCV:
-# the latest late arrival less the earliest early one. This session holds
-# the slow and the fast corner, and a pin's min arrival comes from the
-# fast one, so the earliest early arrival at ss is taken as the earliest
-# late arrival times the ratio of the constraints' early and late derates
-# (balance_early_ratio). The common path's credit is left out, as it
-# changes little between steps.
-#
-# The east group (its leaf and the gate copy ahead of it) is never resized,
-# since its leaf also launches east_clk and the lane window is checked
-# after this stage on its own.
+# Helena-CHN core tree balance
 
-# The kinds of tree cell, each from its smallest to its largest; the least
-# gain in ns that a step must bring; the most changes to one cell; the most
-# steps; and the constraints' early derate over their late one
+# Tree cell kinds, each from smallest to largest
 set balance_kinds {
   {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
   {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
   {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16}
 }
+
+# Least gain per step (ns), changes per cell, steps
 set balance_gain 0.001
 set balance_cell_changes 2
 set balance_steps 300
+
+# The session holds ss and ff, so a pin's min arrival comes from ff. Take the
+# earliest early arrival at ss as the earliest late one times the ratio of the
+# constraints' early and late derates.
 set balance_early_ratio [expr {0.95 / 1.05}]
 
-# The clock pins of the core clock's registers and macros
+# Collect the clk register and macro clock pins
 proc balance_sinks {} {
   return [all_registers -clock clk -clock_pins]
 }
 
-# The spread, the latest and earliest late arrivals and their pins
+# Measure the spread as the clock report reads skew with OCV, without the
+# common path's credit, which changes little between steps
 proc balance_spread {sinks} {
   set latest 0.0
   set earliest 1e9
@@ -63,7 +43,7 @@ proc balance_spread {sinks} {
   return [list $spread $latest $earliest $latest_pin $earliest_pin]
 }
 
-# The cell that drives a pin's net, or NULL at a port
+# Find the cell driving a pin's net, NULL at a port
 proc balance_driver {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -77,7 +57,7 @@ proc balance_driver {iterm} {
   return NULL
 }
 
-# A tree cell's clock input and output
+# Find a tree cell's clock input and output
 proc balance_input {inst} {
   set input [$inst findITerm CLK]
   return [expr {$input eq "NULL" ? [$inst findITerm A] : $input}]
@@ -91,7 +71,7 @@ proc balance_output {inst} {
   return NULL
 }
 
-# The worst slew on the nets at a cell's clock input and output
+# Read the worst slew at a cell's input and output nets
 proc balance_slew {inst} {
   set worst 0.0
   foreach iterm [list [balance_input $inst] [balance_output $inst]] {
@@ -102,7 +82,7 @@ proc balance_slew {inst} {
   return $worst
 }
 
-# The neighbours of a tree cell's master in its kind, the larger first
+# List a master's neighbours in its kind, larger first
 proc balance_neighbours {master} {
   foreach kind $::balance_kinds {
     set index [lsearch -exact $kind $master]
@@ -116,12 +96,9 @@ proc balance_neighbours {master} {
   return {}
 }
 
-# One step: walk up from the latest sink (towards: -1, to make it earlier)
-# or the earliest one (+1, later), and give the first cell a neighbour in
-# its kind that leaves the spread no larger and either makes it smaller or
-# moves the sink towards the others by the least gain. A smaller clkbuf can
-# be the faster one on a light net, so both neighbours are tried. A cell is
-# resized at most balance_cell_changes times, so the steps end.
+# Walk up from the latest sink (towards -1) or the earliest (+1) and resize
+# the first cell that shrinks the spread or moves the sink by the gain. Try
+# both neighbours, because a smaller clkbuf can be faster on a light net.
 proc balance_step {sinks towards state} {
   lassign $state spread latest earliest latest_pin earliest_pin
   set pin [expr {$towards < 0 ? $latest_pin : $earliest_pin}]
@@ -153,10 +130,12 @@ proc balance_step {sinks towards state} {
   return {}
 }
 
-# Resize on the latest branch, and where that fails on the earliest one,
-# until neither helps or the steps run out
+# Resize on the latest branch, else on the earliest, until neither helps
 proc balance_clock_tree {} {
   set sinks [balance_sinks]
+
+  # Leave the east leaf and its gate alone. The leaf also launches east_clk,
+  # and the lane window is checked on its own after this stage.
   set east_leaf [$::block findInst clk_east_leaf]
   if {$east_leaf eq "NULL"} {
     error "balance: clk_east_leaf is missing"
