@@ -1060,10 +1060,11 @@ input hold at ff.
 Macro input slew
 ~~~~~~~~~~~~~~~~
 
-The view gives its setup, hold and clock-to-output arcs for input slews of 1.25 to 40 ps only, with
-the same value across that range. It limits ``addr0``, ``addr1`` and ``wmask0`` to 0.04 ns, which
-no kit cell drives at ss, and every other input to 0.5 ns. Any slower edge is an extrapolation, so
-every macro input, clocks included, is held to a limit of the block's own:
+The view gives its setup, hold and clock-to-output arcs for input slews of 0.00125, 0.005 and
+0.04 ns only, with the same value across that range. It limits ``addr0``, ``addr1`` and ``wmask0``
+to 0.04 ns, which is the largest index of those tables, and every other input to 0.5 ns. Any
+slower edge is an extrapolation, so every macro input, clocks included, is held to a limit of the
+block's own:
 
     macro input slew limit = 0.25 ns, at every corner
 
@@ -1076,8 +1077,16 @@ which 0.25 ns reads as 0.33 ns, below its own 0.5 ns.
 
 The buffering meets the limit with margin. Every input has a ``buf_2`` beside its pin, which drives
 the 6.9 fF pin and a short stub, about 10 to 15 fF in all, with 0.10 to 0.13 ns of slew at ss from
-the kit's tables. The clock tree of release 1.0 (commit 2568f66) reaches ``clk0`` and ``clk1`` with
-at most 0.12 ns at ss.
+the kit's tables. In release 1.1 (the run recorded in commit 4c6f21a) ``make macro-pins`` read at
+most 0.125 ns on the data and address inputs and 0.196 ns on ``clk0`` at ss.
+
+The view's own 0.04 ns could be met, but only with a strong inverter beside each of the 176 pins
+that carry it (22 on each macro). In the kit's ss tables a ``clkinv_16`` driving 8 fF gives 0.025
+to 0.033 ns while its own input slew stays within 0.1 ns, and it passes 0.04 ns at an input slew
+of about 0.14 ns. Its input is 38 fF, more than five times the macro pin, so every such inverter
+would need a strong driver of its own. Instead, the block takes the 0.25 ns limit, with the setup
+and hold room above and the arcs that the paths tolerate (``make macro-pins``), as the basis for
+every macro figure.
 
 The flow's copy of the view (``make views``) sets 0.25 ns on all nine inputs in place of the
 view's limits, so repair holds every stage to it. The timer here takes no slew limit on a pin, so
@@ -1141,7 +1150,16 @@ and ``VSS`` pins are on met5. Tap cells are at most 14 um apart in every row. Si
 met1 to met4 only, and clock nets on met3 and met4. The grid must keep the static IR drop within
 3% of each rail, with 5 mW for each macro.
 
-Sign-off's static analysis of the release 1.0 layout (commit 2568f66), fed at both ends of every
-met5 strap, ran at the typical corner's 1.80 V with the 151.35 mW of the workload. It found a
-worst drop of 7.9 mV on ``VDD`` and 8.3 mV on ``VSS``, which is 0.44% and 0.46% of 1.80 V, or
-0.49% and 0.52% of the slow corner's 1.60 V.
+Sign-off's static analysis of release 1.1 (the run recorded in commit 4c6f21a), fed at both ends
+of every met5 strap, ran at the typical corner's 1.80 V with the 146.69 mW of the workload. It
+found a worst drop of 6.52 mV on ``VDD`` and 6.49 mV on ``VSS``. That is 0.36% of 1.80 V on
+either rail, or 0.41% of the slow corner's 1.60 V.
+
+The antenna rules are ratios of wire area to gate area, and the kit's SRAM LEF gives the macro's
+inputs no gate area, so a net into a macro would have no gate to be measured against. The flow's
+copy of the LEF (``make views``) therefore declares 0.06 um2 of gate on each of the 59 inputs. A
+declared area below the real one overstates the ratio, so the figure is safe while it stays below
+every real gate. The SRAM layout, measured with KLayout, has 0.600 um2 of gate behind every data,
+address, mask and select input and 0.222 um2 behind ``clk0`` and ``clk1``, with no diffusion on any
+input net. The 0.06 um2 is therefore at most 27% of a real gate, and it is also below the smallest
+input of any sky130hd cell (0.126 um2).
