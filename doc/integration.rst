@@ -20,6 +20,10 @@ last. Its final line is ``make release: passed`` or ``make release: FAILED``, an
 any step fails. A folder without ``manifest.txt`` is not a hand-off. None of the views is kept in
 the repository.
 
+The manifest is written only from the commit that the release names (``RELEASE_COMMIT=REV`` on
+the make command line, by default ``HEAD``), checked out with nothing modified or untracked except
+``runs/signoff.csv``, which the sign-off run renews. On any other checkout the release fails.
+
 .. list-table::
    :header-rows: 1
 
@@ -58,8 +62,8 @@ the repository.
      - the output of each report and check below
    * - Manifest
      - ``manifest.txt``
-     - the commit, whether the checkout was clean, sign-off's verdict and a SHA-256 checksum of
-       every other file
+     - the commit, the SHA-256 checksum of ``runs/signoff.csv`` and whether the run renewed it,
+       sign-off's verdict and a SHA-256 checksum of every other file
 
 In a copy of the folder, ``grep -v '^#' manifest.txt | sha256sum -c`` checks every file. The
 reports and checks also have targets of their own, which write to ``build/checks/``.

@@ -9,6 +9,9 @@ HANDOFF_JOBS := 3
 SIGNOFF_OUT := build/signoff/helena_chn
 SIGNED_INPUTS := $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds constraints/helena_chn.func.sdc constraints/helena_chn.shift.sdc
 
+# Commit that the release names, which the manifest holds the checkout to
+RELEASE_COMMIT := HEAD
+
 # Views, named MODE_CORNER where they depend on both
 HANDOFF_NAMES := $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)_,$(HANDOFF_CORNERS)))
 HANDOFF_VIEWS := $(addprefix helena_chn.,odb def v lef gds) \
@@ -46,7 +49,7 @@ release-steps:
 	$(RELEASE_MAKE) delivered-timing 2>&1 | tee $(HANDOFF_DIR)/reports/delivered_timing.txt
 	scripts/release_inputs.sh --signoff $(SIGNOFF_OUT) $(SIGNED_INPUTS) \
 	  $(HANDOFF_DIR)/helena_chn.odb=$(FLOW_DIR)/final.odb $(HANDOFF_DIR)/helena_chn.gds=$(FLOW_DIR)/final.gds
-	scripts/release_manifest.sh --signoff $(SIGNOFF_OUT) $(HANDOFF_DIR) $(HANDOFF_FILES)
+	scripts/release_manifest.sh --signoff $(SIGNOFF_OUT) --commit $(RELEASE_COMMIT) $(HANDOFF_DIR) $(HANDOFF_FILES)
 
 release-views: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
