@@ -161,8 +161,8 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
 early: $(FLOW_DIR)/place.odb
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --out $(FLOW_DIR)/signoff-early --early $(FLOW_DIR)/place.odb
 
-check-floorplan: $(FLOW_DIR)/place.odb
-	CHECK_DATABASE=$(FLOW_DIR)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-floorplan: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/place.odb
+	CHECK_DATABASE=$(FLOW_DIR)/place.odb CHECK_FLOORPLAN=$(FLOW_DIR)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Continuous integration
 # The function checks run beside the flow, since neither waits for the

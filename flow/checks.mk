@@ -17,8 +17,8 @@ clock-report: $(FLOW_DIR)/final.odb
 macro-pins: $(FLOW_DIR)/final.odb
 	scripts/macro_pins.sh --spef-dir build/signoff/helena_chn/parasitics $(FLOW_DIR)/final.odb
 
-check-routed: $(FLOW_DIR)/final.odb
-	CHECK_DATABASE=$(FLOW_DIR)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+check-routed: $(FLOW_DIR)/floorplan.odb $(FLOW_DIR)/final.odb
+	CHECK_DATABASE=$(FLOW_DIR)/final.odb CHECK_FLOORPLAN=$(FLOW_DIR)/floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # Sign-off: the whole design to GDS, then the command and every own check.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.

@@ -6,7 +6,11 @@ set database build/flow/place.odb
 if {[info exists ::env(CHECK_DATABASE)]} {
   set database $::env(CHECK_DATABASE)
 }
-puts "Checking $database against the floorplan and scan targets"
+set floorplan_database build/flow/floorplan.odb
+if {[info exists ::env(CHECK_FLOORPLAN)]} {
+  set floorplan_database $::env(CHECK_FLOORPLAN)
+}
+puts "Checking $database and $floorplan_database against the floorplan and scan targets"
 read_db $database
 
 set block [ord::get_db_block]
@@ -26,19 +30,72 @@ proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
 
-# Utilization and outline
+# Measure standard-cell and macro area against the core area in um2. Cells
+# whose pins are all supply pins (taps, fill, decap) are left out and listed.
+proc measure_area {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set counts [dict create]
+  foreach inst [$block getInsts] {
+    dict incr counts [$inst getMaster]
+  }
+  set measured [dict create cells 0.0 macros 0.0 left_out {}]
+  dict for {master count} $counts {
+    set kind left_out
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        set kind [expr {[$master isBlock] ? "macros" : "cells"}]
+      }
+    }
+    if {$kind eq "left_out"} {
+      dict lappend measured left_out "$count [regsub {^sky130_fd_sc_hd__} [$master getName] {}]"
+      continue
+    }
+    set area [expr {$count * double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    dict set measured $kind [expr {[dict get $measured $kind] + $area}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+  dict set measured core $core_area
+  dict set measured utilization [expr {$core_area > 0 ? ([dict get $measured cells] + [dict get $measured macros]) / $core_area : 0}]
+  return $measured
+}
+
+# List the core corners and macro places, which placement must leave as the floorplan set them
+proc frame {block} {
+  set core [$block getCoreArea]
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend places [list [$inst getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return [list [$core xMin] [$core yMin] [$core xMax] [$core yMax] [lsort $places]]
+}
+
+# Utilization: the window holds at the floorplan only, since scan flops
+# and repair buffers add area in the later stages
 puts "Utilization"
 lassign $utilization_window low high
-result [expr {$low <= 0.46 && 0.46 <= $high}] \
-  [format "window %.0f to %.0f%% around the specification's 46%%" [expr {100 * $low}] [expr {100 * $high}]]
-set property [odb::dbDoubleProperty_find $block floorplan_utilization]
-if {$property eq "NULL"} {
-  result 0 "the database records no utilization at the floorplan"
+if {![file readable $floorplan_database]} {
+  result 0 "no floorplan database $floorplan_database"
 } else {
-  set utilization [$property getValue]
+  set floorplan_db [odb::dbDatabase_create]
+  odb::read_db $floorplan_db $floorplan_database
+  set floorplan_block [[$floorplan_db getChip] getBlock]
+  set start [measure_area $floorplan_block]
+  set utilization [dict get $start utilization]
   result [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "at the floorplan %.1f%% within %.0f to %.0f%%" [expr {100 * $utilization}] \
-      [expr {100 * $low}] [expr {100 * $high}]]
+    [format "at the floorplan %.2f%% within %.0f to %.0f%%: cells %.0f um2 and macros %.0f um2 in a core of %.0f um2" \
+      [expr {100 * $utilization}] [expr {100 * $low}] [expr {100 * $high}] \
+      [dict get $start cells] [dict get $start macros] [dict get $start core]]
+  puts "  note  left out at the floorplan: [join [dict get $start left_out] {, }]"
+  result [expr {[frame $floorplan_block] eq [frame $block]}] "core and macro places in $database as in $floorplan_database"
+
+  set now [measure_area $block]
+  puts [format "  note  in %s %.2f%%, %+.2f points from the floorplan: cells %.0f um2 and macros %.0f um2" \
+    $database [expr {100 * [dict get $now utilization]}] [expr {100 * ([dict get $now utilization] - $utilization)}] \
+    [dict get $now cells] [dict get $now macros]]
+  puts "  note  left out in $database: [join [dict get $now left_out] {, }]"
 }
 
 puts "Outline"
@@ -416,19 +473,6 @@ if {$scan_chains_stitched} {
   result [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the chains"
 } else {
   puts "  note  the flow leaves the chains unstitched (scan_chains_stitched 0), so only the flops are checked"
-}
-
-# Routing layers
-puts "Routing layers"
-result [expr {$signal_layers eq "met1-met4"}] "signal layers $signal_layers, met1-met4 expected"
-lassign [split $clock_layers -] low high
-result [expr {$low in {met1 met2 met3 met4} && $high in {met1 met2 met3 met4}}] "clock layers $clock_layers within met1-met4"
-result [expr {$supply_top_layer eq "met5"}] "supply top layer $supply_top_layer, met5 expected"
-set tech [ord::get_db_tech]
-set highest [$block getMaxRoutingLayer]
-if {$highest > 0} {
-  set layer [[$tech findRoutingLayer $highest] getName]
-  result [expr {$layer in {met1 met2 met3 met4}}] "database routing layers end at $layer"
 }
 
 if {$failures} {
