@@ -9,7 +9,14 @@ PROJECT_DIR := $(CURDIR)
 FLOW_DIR := build/flow
 LOG_DIR := $(FLOW_DIR)/logs
 SUM_DIR := $(FLOW_DIR)/sums
+
+# Thread count of every run and record. A count given on the command line
+# stops make rather than being ignored, and one in the environment is
+# overridden.
 NUM_CORES := 8
+ifneq ($(origin NUM_CORES),file)
+$(error NUM_CORES=$(NUM_CORES) from the $(origin NUM_CORES) is refused, because the Makefile fixes the thread count)
+endif
 export NUM_CORES
 
 PDK_ROOT ?= /opt/pdk
@@ -32,13 +39,25 @@ all: gds
 
 # Content checksums: a stage reruns only when one of its inputs changed by
 # content, because a checksum file is rewritten only when its sum differs.
+# The key rules also run under make -n, so that a dry run lists the stages
+# whose own keys changed. The stages after one of them follow in a real run
+# when its database changes, which a dry run cannot tell.
 .PHONY: FORCE
 FORCE:
 $(SUM_DIR)/%.md5: % FORCE
-	@mkdir -p $(dir $@)
-	@md5sum $< > $@.new
-	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+	+@mkdir -p $(dir $@)
+	+@if [ -e $< ]; then md5sum $< > $@.new; else rm -f $@; fi
+	+@if [ ! -e $@.new ] || cmp -s $@ $@.new; then rm -f $@.new; else mv $@.new $@; fi
 sums = $(addprefix $(SUM_DIR)/,$(addsuffix .md5,$(1)))
+
+# Recipe keys: the expanded text of each stage's recipe, which the variable
+# STAGE_recipe holds, kept and compared like a checksum
+$(SUM_DIR)/%.recipe: export STAGE_RECIPE = $(or $($*_recipe),$(error no variable $*_recipe for the key $@))
+$(SUM_DIR)/%.recipe: FORCE
+	+@mkdir -p $(dir $@)
+	+@printf '%s\n' "$$STAGE_RECIPE" > $@.new
+	+@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+stage_keys = $(call sums,$(2)) $(SUM_DIR)/$(1).recipe
 
 # Run-time SRAM views
 # The kit has a typical Liberty view only. flow/sram_views.py writes one for
@@ -67,58 +86,74 @@ FLOW_SDC := constraints/helena_chn.flow.sdc constraints/helena_chn.func.sdc
 SYNTH_INPUTS := $(RTL_FILES) flow/config.mk $(FLOW_SDC)
 
 synth: $(FLOW_DIR)/synth.odb
-$(FLOW_DIR)/synth.odb: $(call sums,$(SYNTH_INPUTS) $(SRAM_LIB)) $(SRAM_LEF)
-	@mkdir -p $(LOG_DIR)
-	rm -rf $(FLOW_DIR)/orfs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile synth \
-	  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
-	  PROJECT_DIR=$(PROJECT_DIR) \
-	  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_FILES))" \
-	  WORK_HOME=$(PROJECT_DIR)/$(FLOW_DIR)/orfs \
-	  SRAM_LEF=$(PROJECT_DIR)/$(SRAM_LEF) \
-	  SRAM_LIB=$(PROJECT_DIR)/$(SRAM_LIB) \
-	  LIB_FILES="$(SLOW_LIB) $(PROJECT_DIR)/$(SRAM_LIB)" \
-	  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
-	  NUM_CORES=$(NUM_CORES) 2>&1 | tee $(LOG_DIR)/synth.log
-	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
-	cp $(ORFS_RESULTS)/1_synth.odb $@
+define synth_recipe
+@mkdir -p $(LOG_DIR)
+rm -rf $(FLOW_DIR)/orfs
+$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile synth \
+  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+  PROJECT_DIR=$(PROJECT_DIR) \
+  VERILOG_FILES="$(addprefix $(PROJECT_DIR)/,$(RTL_FILES))" \
+  WORK_HOME=$(PROJECT_DIR)/$(FLOW_DIR)/orfs \
+  SRAM_LEF=$(PROJECT_DIR)/$(SRAM_LEF) \
+  SRAM_LIB=$(PROJECT_DIR)/$(SRAM_LIB) \
+  LIB_FILES="$(SLOW_LIB) $(PROJECT_DIR)/$(SRAM_LIB)" \
+  YOSYS_EXE=$$(command -v yosys) OPENROAD_EXE=$$(command -v openroad) \
+  NUM_CORES=$(NUM_CORES) 2>&1 | tee $(LOG_DIR)/synth.log
+cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_DIR)/synth.odb
+endef
+$(FLOW_DIR)/synth.odb: $(call stage_keys,synth,$(SYNTH_INPUTS) $(SRAM_LIB)) $(SRAM_LEF)
+	$(synth_recipe)
 
 # Own stages, each from the database of the stage before
 STAGE_SETUP := flow/load.tcl flow/settings.tcl $(SRAM_VIEWS)
 
 floorplan: $(FLOW_DIR)/floorplan.odb
-$(FLOW_DIR)/floorplan.odb: $(call sums,$(FLOW_DIR)/synth.odb flow/floorplan.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	$(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+floorplan_recipe = $(OPENROAD) -log $(LOG_DIR)/floorplan.log flow/floorplan.tcl
+$(FLOW_DIR)/floorplan.odb: $(call stage_keys,floorplan,$(FLOW_DIR)/synth.odb flow/floorplan.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(floorplan_recipe)
 
 scan: $(FLOW_DIR)/scan.odb
-$(FLOW_DIR)/scan.odb: $(call sums,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	$(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl
+scan_recipe = $(OPENROAD) -log $(LOG_DIR)/scan.log flow/scan.tcl
+$(FLOW_DIR)/scan.odb: $(call stage_keys,scan,$(FLOW_DIR)/floorplan.odb flow/scan.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(scan_recipe)
 
 place: $(FLOW_DIR)/place.odb
-$(FLOW_DIR)/place.odb: $(call sums,$(FLOW_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/ports.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	$(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+place_recipe = $(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
+$(FLOW_DIR)/place.odb: $(call stage_keys,place,$(FLOW_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/ports.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(place_recipe)
 
 cts: $(FLOW_DIR)/cts.odb
-$(FLOW_DIR)/cts.odb: $(call sums,$(FLOW_DIR)/place.odb flow/cts.tcl flow/east.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	$(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+cts_recipe = $(OPENROAD) -log $(LOG_DIR)/cts.log flow/cts.tcl
+$(FLOW_DIR)/cts.odb: $(call stage_keys,cts,$(FLOW_DIR)/place.odb flow/cts.tcl flow/east.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(cts_recipe)
 
 timing: $(FLOW_DIR)/timing.odb
-$(FLOW_DIR)/timing.odb: $(call sums,$(FLOW_DIR)/cts.odb flow/timing.tcl $(STAGE_SETUP) $(FLOW_SDC) constraints/helena_chn.shift.sdc)
-	$(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl
+timing_recipe = $(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl
+$(FLOW_DIR)/timing.odb: $(call stage_keys,timing,$(FLOW_DIR)/cts.odb flow/timing.tcl $(STAGE_SETUP) $(FLOW_SDC) constraints/helena_chn.shift.sdc)
+	$(timing_recipe)
 
 grt: $(FLOW_DIR)/grt.odb
-$(FLOW_DIR)/grt.odb: $(call sums,$(FLOW_DIR)/timing.odb flow/grt.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	@mkdir -p $(FLOW_DIR)/reports
-	$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl
+define grt_recipe
+@mkdir -p $(FLOW_DIR)/reports
+$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl
+endef
+$(FLOW_DIR)/grt.odb: $(call stage_keys,grt,$(FLOW_DIR)/timing.odb flow/grt.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(grt_recipe)
 
 antenna: $(FLOW_DIR)/antenna.odb
-$(FLOW_DIR)/antenna.odb: $(call sums,$(FLOW_DIR)/grt.odb flow/antenna.tcl $(STAGE_SETUP) $(FLOW_SDC))
-	@mkdir -p $(FLOW_DIR)/reports
-	$(OPENROAD) -log $(LOG_DIR)/antenna.log flow/antenna.tcl
+define antenna_recipe
+@mkdir -p $(FLOW_DIR)/reports
+$(OPENROAD) -log $(LOG_DIR)/antenna.log flow/antenna.tcl
+endef
+$(FLOW_DIR)/antenna.odb: $(call stage_keys,antenna,$(FLOW_DIR)/grt.odb flow/antenna.tcl $(STAGE_SETUP) $(FLOW_SDC))
+	$(antenna_recipe)
 
+# Detailed routing and finishing read no constraints, so they have no SDC key
 route: $(FLOW_DIR)/route.odb $(FLOW_DIR)/reports/route_lanes.rpt
-$(FLOW_DIR)/route.odb: $(call sums,$(FLOW_DIR)/antenna.odb flow/route.tcl $(STAGE_SETUP))
-	$(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+route_recipe = $(OPENROAD) -log $(LOG_DIR)/route.log flow/route.tcl
+$(FLOW_DIR)/route.odb: $(call stage_keys,route,$(FLOW_DIR)/antenna.odb flow/route.tcl $(STAGE_SETUP))
+	$(route_recipe)
 
 # Lane budgets after routing and after the ECO
 # The timing and ECO stages leave the east lanes out of repair, and the
@@ -134,28 +169,35 @@ $(FLOW_DIR)/reports/%_lanes.rpt: $(FLOW_DIR)/%.odb $(LANE_SCRIPTS) constraints/h
 	$(LANE_CHECK) --build $(FLOW_DIR)/lanes/$* $< | tee $@
 
 eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reports/eco_lanes.rpt
-$(FLOW_DIR)/eco.odb: $(call sums,$(FLOW_DIR)/route.odb flow/eco.tcl flow/balance.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
-	@mkdir -p $(FLOW_DIR)/reports
-	$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
+define eco_recipe
+@mkdir -p $(FLOW_DIR)/reports
+$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
+endef
+$(FLOW_DIR)/eco.odb: $(call stage_keys,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/balance.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
+	$(eco_recipe)
 
 finish: $(FLOW_DIR)/final.odb
-$(FLOW_DIR)/final.odb: $(call sums,$(FLOW_DIR)/eco.odb flow/finish.tcl $(STAGE_SETUP)) | $(FLOW_DIR)/reports/eco_lanes.rpt
-	$(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
+finish_recipe = $(OPENROAD) -log $(LOG_DIR)/finish.log flow/finish.tcl
+$(FLOW_DIR)/final.odb: $(call stage_keys,finish,$(FLOW_DIR)/eco.odb flow/finish.tcl $(STAGE_SETUP)) | $(FLOW_DIR)/reports/eco_lanes.rpt
+	$(finish_recipe)
 
 # GDS, streamed by KLayout from the final DEF with the kit's cell and SRAM
 # layouts. The layer file's LEF paths count from the DEF's folder.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 SRAM_GDS := $(KIT)/sky130_sram_macros/gds/$(SRAM).gds
 gds: $(FLOW_DIR)/final.gds
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb
-	$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/sky130hd.lyt --output $(FLOW_DIR)/klayout.lyt \
-	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
-	  --reference-dir $(FLOW_DIR)
-	klayout -zz -rd design_name=helena_chn -rd in_def=$(FLOW_DIR)/final.def \
-	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+define gds_recipe
+$${PYTHON_EXE:-python3} $(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $(PLATFORM_DIR)/sky130hd.lyt --output $(FLOW_DIR)/klayout.lyt \
+  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEF) \
+  --reference-dir $(FLOW_DIR)
+klayout -zz -rd design_name=helena_chn -rd in_def=$(FLOW_DIR)/final.def \
+  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_GDS)" -rd seal_file="" \
+  -rd out_file=$(FLOW_DIR)/final.gds -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map="" \
+  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOG_DIR)/gds.log
+endef
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(SUM_DIR)/gds.recipe
+	$(gds_recipe)
 
 # Checks on the placed design
 early: $(FLOW_DIR)/place.odb
