@@ -2,7 +2,9 @@ Own checks seen failing
 =======================
 
 Each of the project's own checks was run once on a bad input, in a scratch copy under ``build/``,
-and failed as it should. None of the bad inputs is committed.
+and failed as it should. The earlier bad inputs were not kept. Those of the utilization test and
+of the release manifest are written by scripts in ``tests/cases/``, so that you can run them again
+(see Kept cases below).
 
 .. list-table::
    :header-rows: 1
@@ -73,5 +75,58 @@ and failed as it should. None of the bad inputs is committed.
      - ``ERROR east_clk changed to 0 while clk is 1`` and ``ERROR east lanes changed 6.250 ns
        after the last rising edge of east_clk``, BENCH FAIL in both
 
+   * - ``scripts/check_floorplan.tcl``, utilization
+     - release 1.1's ``floorplan.odb`` with 50 rows (136 um) cut off the north edge of the core,
+       checked with release 1.1's ``place.odb``
+     - "at the floorplan 49.47% within 44 to 48%" and "core and macro places in
+       build/flow/place.odb as in build/cases/floorplan_cut_core.odb" failed, exit 1
+   * - ``scripts/release_manifest.sh``
+     - a clone with ``flow/settings.tcl`` modified, one with an untracked file, and one checked
+       against ``--commit HEAD~1``
+     - "1 path(s) modified or untracked in the checkout" in the first two, "the checkout is at
+       95c29c9..., not at HEAD~1" in the third, each with exit 1
+
 The supply gate also caught a real fault on its first runs: ``repair_design`` had used
 ``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
+
+Kept cases
+----------
+
+The utilization case needs a floorplan and a placed database in ``build/flow/``. It was run on
+release 1.1's databases, linked from its build, and ``tests/cases/floorplan_cut_core.tcl`` writes the
+cut copy to ``build/cases/``::
+
+    openroad -no_init -no_splash -threads 1 -exit tests/cases/floorplan_cut_core.tcl
+    CHECK_DATABASE=build/flow/place.odb CHECK_FLOORPLAN=build/cases/floorplan_cut_core.odb \
+      openroad -no_init -no_splash -threads 4 -exit scripts/check_floorplan.tcl
+
+It printed::
+
+    Utilization
+      FAIL  at the floorplan 49.47% within 44 to 48%: cells 442294 um2 and macros 2276308 um2 in a core of 5495327 um2
+      note  left out at the floorplan: 47833 tapvpwrvgnd_1
+      FAIL  core and macro places in build/flow/place.odb as in build/cases/floorplan_cut_core.odb
+      note  in build/flow/place.odb 47.73%, -1.74 points from the floorplan: cells 546146 um2 and macros 2276308 um2
+    ...
+    Floorplan check FAILED: 2 item(s)
+
+On the same databases uncut, the commands of ``make check-floorplan`` and ``make check-routed``
+(on 4 threads) pass. The floorplan holds 442,294 um2 of cells and 2,276,308 um2 of macros in
+5,913,540 um2 of core, which is 45.97%. The figure is 47.73% after placement and 48.90% in the
+final database, and only the floorplan's figure is held to the window. The 47,833 tap cells and
+the fill are left out of every figure.
+
+``tests/cases/manifest_clone.sh`` clones the checked-out commit into ``build/cases/``, gives the
+clone a stand-in sign-off report and a one-file hand-off folder, and runs the manifest on each
+case. On commit 95c29c9 it printed::
+
+    == runs/signoff.csv renewed, PASS expected
+    release manifest: runs/signoff.csv renewed by this run, sha256 e58f38589dcdebabc25756e4c7eda17bf1f5f220992daac9e1ec8bfd40aa1f69
+    RELEASE MANIFEST PASS
+    == flow/settings.tcl modified, FAIL expected
+    RELEASE MANIFEST FAIL: 1 path(s) modified or untracked in the checkout, first:  M flow/settings.tcl
+    == untracked notes.txt, FAIL expected
+    RELEASE MANIFEST FAIL: 1 path(s) modified or untracked in the checkout, first: ?? notes.txt
+    == commit HEAD~1 named, FAIL expected
+    RELEASE MANIFEST FAIL: the checkout is at 95c29c93497c3925c2f7312ec9ad8ceada018350, not at HEAD~1 (61974f0597cca01a8d94cc1e5b272be672d8f92a)
+    manifest cases: every case gave its expected verdict
