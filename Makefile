@@ -133,20 +133,17 @@ timing_recipe = $(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl
 $(FLOW_DIR)/timing.odb: $(call stage_keys,timing,$(FLOW_DIR)/cts.odb flow/timing.tcl $(STAGE_SETUP) $(FLOW_SDC) constraints/helena_chn.shift.sdc)
 	$(timing_recipe)
 
+$(FLOW_DIR)/reports:
+	mkdir -p $@
+
 grt: $(FLOW_DIR)/grt.odb
-define grt_recipe
-@mkdir -p $(FLOW_DIR)/reports
-$(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl
-endef
-$(FLOW_DIR)/grt.odb: $(call stage_keys,grt,$(FLOW_DIR)/timing.odb flow/grt.tcl $(STAGE_SETUP) $(FLOW_SDC))
+grt_recipe = $(OPENROAD) -log $(LOG_DIR)/grt.log flow/grt.tcl
+$(FLOW_DIR)/grt.odb: $(call stage_keys,grt,$(FLOW_DIR)/timing.odb flow/grt.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports
 	$(grt_recipe)
 
 antenna: $(FLOW_DIR)/antenna.odb
-define antenna_recipe
-@mkdir -p $(FLOW_DIR)/reports
-$(OPENROAD) -log $(LOG_DIR)/antenna.log flow/antenna.tcl
-endef
-$(FLOW_DIR)/antenna.odb: $(call stage_keys,antenna,$(FLOW_DIR)/grt.odb flow/antenna.tcl $(STAGE_SETUP) $(FLOW_SDC))
+antenna_recipe = $(OPENROAD) -log $(LOG_DIR)/antenna.log flow/antenna.tcl
+$(FLOW_DIR)/antenna.odb: $(call stage_keys,antenna,$(FLOW_DIR)/grt.odb flow/antenna.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports
 	$(antenna_recipe)
 
 # Detailed routing and finishing read no constraints, so they have no SDC key
@@ -169,10 +166,7 @@ $(FLOW_DIR)/reports/%_lanes.rpt: $(FLOW_DIR)/%.odb $(LANE_SCRIPTS) constraints/h
 	$(LANE_CHECK) --build $(FLOW_DIR)/lanes/$* $< | tee $@
 
 eco: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/reports/eco_lanes.rpt
-define eco_recipe
-@mkdir -p $(FLOW_DIR)/reports
-$(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
-endef
+eco_recipe = $(OPENROAD) -log $(LOG_DIR)/eco.log flow/eco.tcl
 $(FLOW_DIR)/eco.odb: $(call stage_keys,eco,$(FLOW_DIR)/route.odb flow/eco.tcl flow/balance.tcl $(STAGE_SETUP) $(FLOW_SDC)) | $(FLOW_DIR)/reports/route_lanes.rpt
 	$(eco_recipe)
 
