@@ -84,7 +84,7 @@ of the release manifest are written by scripts in ``tests/cases/``, so that you 
      - a clone with ``flow/settings.tcl`` modified, one with an untracked file, and one checked
        against ``--commit HEAD~1``
      - "1 path(s) modified or untracked in the checkout" in the first two, "the checkout is at
-       95c29c9..., not at HEAD~1" in the third, each with exit 1
+       835179c..., not at HEAD~1" in the third, each with exit 1
 
 The supply gate also caught a real fault on its first runs: ``repair_design`` had used
 ``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
@@ -118,7 +118,7 @@ the fill are left out of every figure.
 
 ``tests/cases/manifest_clone.sh`` clones the checked-out commit into ``build/cases/``, gives the
 clone a stand-in sign-off report and a one-file hand-off folder, and runs the manifest on each
-case. On commit 95c29c9 it printed::
+case. On commit 835179c it printed::
 
     == runs/signoff.csv renewed, PASS expected
     release manifest: runs/signoff.csv renewed by this run, sha256 e58f38589dcdebabc25756e4c7eda17bf1f5f220992daac9e1ec8bfd40aa1f69
@@ -128,5 +128,5 @@ case. On commit 95c29c9 it printed::
     == untracked notes.txt, FAIL expected
     RELEASE MANIFEST FAIL: 1 path(s) modified or untracked in the checkout, first: ?? notes.txt
     == commit HEAD~1 named, FAIL expected
-    RELEASE MANIFEST FAIL: the checkout is at 95c29c93497c3925c2f7312ec9ad8ceada018350, not at HEAD~1 (61974f0597cca01a8d94cc1e5b272be672d8f92a)
+    RELEASE MANIFEST FAIL: the checkout is at 835179ce9852a99699c586f83ff122fd493a3ee5, not at HEAD~1 (fcc09730c09081fc9de5f7875d8b31ffa208918d)
     manifest cases: every case gave its expected verdict
