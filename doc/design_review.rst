@@ -437,3 +437,81 @@ are the result.
      - The run record gives the tree's cells per level, clock power and total power before and
        after.
      - release 1.1 run record
+
+SRAM port clocks of release 1.2
+-------------------------------
+
+The plan to gate each SRAM port's clock with its chip select was reviewed once before the RTL
+changed, by a review that took no part in it. It read the plan in the specification's Clocks
+section, the planned change to ``sram_512x32`` and ``helena_chn``, the modules that drive the chip
+selects and take the read data, the tree stage, the kit's models of the SRAM and of
+``sdlclkp_4``, the SRAM view, the four-state and scan shift checks, and the release 1.1 database,
+activity and reports. The four-state check on the planned RTL gave the same log as on the
+release 1.1 RTL (XCHECK PASS, equal ring read data and unknown counts). Small Icarus and
+Verilator simulations of the kit's gate and SRAM models, with the driving flops on a gated and on
+the free clock, showed one gated edge per access, writes landing on the gated falling edge,
+correct read data in the next cycle and no race. The benches in ``tb/`` hold no reference inside
+the design. The estimate was recomputed from the view (13.81 pJ an edge) and from the chip select
+duties in the release 1.1 activity (snapshot 23.85% on each port, spectrum 3.41% on writes and
+1.75% to 1.79% on reads) and agrees, at 4.67 mW gated against 35.35 mW. Findings G1 to G4 are the
+result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - In the release 1.1 tree, 4 of the 16 macro clock pins share their always-enabled gate with
+       flop leaves (``clk1`` of ``u_snap_1`` and ``u_spec_1``, ``clk0`` of ``u_snap_2`` and
+       ``u_spec_2``), and the leaf of ``u_spec_1`` ``clk1`` also drives 7 flops. There the port
+       gate can't take the open gate's place. The open gate stays for its flop leaves, the tap
+       gains a gate input and the 7 flops move to another leaf, so these branches change,
+       although the plan says that the other branches stay as they are. The OCV skew of release
+       1.1 was 0.617 ns against 0.7 ns.
+     - moderate
+     - The plan says that an open gate serving only a macro pin is replaced (12 of 16 in release
+       1.1, with their tie cells), and that an open gate shared with flop leaves stays while the
+       port gate is added on the same tap. The tree is balanced again, and the record gives
+       gates, leaves and skew both ways against release 1.1.
+     - tree stage log (gate, copy and leaf counts); clock report at ss, tt and ff on release 1.2
+   * - G2
+     - The four-state check's new forcing can't be seen to work. Two bad inputs were tried on the
+       planned RTL (the engine taking ``snap_rdata`` a cycle late, a ring read returning the
+       other bank's spectrum macro). Both also fail without the forcing, because the ports they
+       misread had not been read before in the check's sequence and still held unknown data
+       from power-up. A Verilog ``force`` would also hold ``dout1`` unknown over the read data
+       that the model loads 3 ns after the falling edge, and fail every read.
+     - moderate
+     - Set ``dout1`` unknown by a procedural assignment 1 ns after each rising ``clk`` edge, as
+       the model does, never by ``force``. Keep in ``tests/cases/`` a bad input that misreads a
+       port read earlier in the sequence (a second, accumulating sweep if needed), and show it
+       passing without the forcing and failing with it.
+     - four-state check on release 1.2, run on that bad input with and without the forcing
+   * - G3
+     - The plan puts the port gate's clock one stage and 0.4 ns ahead of the enable's launching
+       flops. The gate's clock is taken at the tap, ahead of both the gate and the leaf stage,
+       which is 0.47 + 0.38 = 0.85 ns at ss by the stage table, and ``sdlclkp_1`` needs up to
+       0.45 ns of setup at ss. The enables also come from
+       the snapshot writer (``wr_en`` and ``wr_macro`` through the ``searching`` mux) and from the
+       register file (the ring read request and address), not only from engine and spectrum
+       registers. From the release 1.1 ``csb0`` slack of +4.39 ns at ss about +3 ns remains, so
+       the conclusion holds but the figures don't.
+     - minor
+     - Correct the figures and the list of enable sources in the specification. The run record
+       gives the worst setup and hold slack at the 16 ``GATE`` pins at ss and ff.
+     - release 1.2 run: sign-off timing (gating setup and hold) at ss and ff
+   * - G4
+     - The plan is silent on mutants. Sign-off mutates clock gate pins (release 1.1 mutant 11,
+       ``SCE`` stuck at 1, survived) and ``w_en`` in the wrapper (mutant 8, caught). The 16 port
+       gates add 32 such pins. ``GATE`` or ``SCE`` stuck at 1 keeps a port clock running and
+       changes no port, so it survives unless sign-off sets it aside as an idle RAM pin. The
+       release 1.1 margins are 29 of 30 against 26, and 18 of 20 against 14.
+     - minor
+     - The plan names that survivor and its reason for ``runs/mutants.rst``, and notes that
+       ``GATE`` stuck at 0 stops the port and is caught by the workload run.
+     - sign-off mutants on the release 1.2 RTL
