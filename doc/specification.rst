@@ -737,12 +737,16 @@ The estimate is 30.7 mW less macro power, about a fifth of the block's 146.69 mW
 leaf and the wire out to each macro pin stop with the gate, which takes a little more off the
 clock network. Sign-off's own 5 mW a macro for the grid is a requirement and does not change.
 
-The gate takes the place of the always-enabled gate copy on the macro pin's branch. It stands
-beside the pin's leaf at the band edge, so the branch keeps its seven stages and the tree gains
-no level. The tree stage builds it like any other gate with one leaf, and the leaf still serves
-the pin alone. The gate's clock comes one stage ahead of the flops' clocks, so its enable has
-about 0.4 ns less setup time at ss than a flop path from the same register. The enables are
-decoded from engine and spectrum registers in at most a few gates, well inside that.
+Each port gate stands beside its pin's leaf at the band edge, so the branch keeps its seven
+stages and the tree gains no level, and the leaf serves the pin alone. Where the always-enabled
+copy on a macro pin's branch served that pin only, the port gate takes its place, with its tie
+cell. Where it also served flop leaves (4 of the 16 pins in release 1.1), it stays for those, any
+flop on the pin's leaf moves to a leaf of its own, and the port gate is added on the same tap. The
+tree is then balanced again. The gate's clock is taken at the tap, ahead of the gate and leaf
+stages that the flops' clocks pass, about 0.85 ns at ss, and ``sdlclkp_1`` needs up to 0.45 ns
+of setup at ss. The enables come from the snapshot writer, the engine, the spectrum unit and the
+register file's ring read request, each within a few gates of its register, and the write
+inputs of release 1.1 had +4.39 ns of setup at ss, so about 3 ns remains.
 
 In shift mode ``scan_en`` opens every port gate, as the always-enabled copy did, so the macros are
 clocked as before. The macros hold no scan flop.
@@ -757,8 +761,9 @@ macro that was not read gives them stale or unknown data that nothing selects. W
 the kit's model sets ``dout1`` unknown 1 ns after every rising edge and loads it after the falling
 edge of a read. With a gated clock it keeps the last read data between reads. Neither reaches a
 port. The four-state check therefore sets ``dout1`` of every macro unknown 1 ns after every
-``clk`` edge, as the model does with a free clock, so that it still shows that no output depends
-on ``dout1`` between reads.
+``clk`` edge by an ordinary assignment, as the model does with a free clock, so that it still
+shows that no output depends on ``dout1`` between reads. A ``force`` would also hold it over the
+data that a read loads, and fail every read.
 
 Clock transition limit
 ^^^^^^^^^^^^^^^^^^^^^^

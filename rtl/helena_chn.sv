@@ -322,84 +322,92 @@ module helena_chn #(
 
   // snapshot macros, north row
   sram_512x32 u_snap_0 (
-    .clk    (clk),
-    .w_en   (snap_we[0]),
-    .w_addr (snap_waddr[0]),
-    .w_data (snap_wdata[0]),
-    .r_en   (snap_re[0]),
-    .r_addr (snap_raddr[0]),
-    .r_data (snap_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (snap_we[0]),
+    .w_addr  (snap_waddr[0]),
+    .w_data  (snap_wdata[0]),
+    .r_en    (snap_re[0]),
+    .r_addr  (snap_raddr[0]),
+    .r_data  (snap_rdata[0])
   );
 
   sram_512x32 u_snap_1 (
-    .clk    (clk),
-    .w_en   (snap_we[1]),
-    .w_addr (snap_waddr[1]),
-    .w_data (snap_wdata[1]),
-    .r_en   (snap_re[1]),
-    .r_addr (snap_raddr[1]),
-    .r_data (snap_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (snap_we[1]),
+    .w_addr  (snap_waddr[1]),
+    .w_data  (snap_wdata[1]),
+    .r_en    (snap_re[1]),
+    .r_addr  (snap_raddr[1]),
+    .r_data  (snap_rdata[1])
   );
 
   sram_512x32 u_snap_2 (
-    .clk    (clk),
-    .w_en   (snap_we[2]),
-    .w_addr (snap_waddr[2]),
-    .w_data (snap_wdata[2]),
-    .r_en   (snap_re[2]),
-    .r_addr (snap_raddr[2]),
-    .r_data (snap_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (snap_we[2]),
+    .w_addr  (snap_waddr[2]),
+    .w_data  (snap_wdata[2]),
+    .r_en    (snap_re[2]),
+    .r_addr  (snap_raddr[2]),
+    .r_data  (snap_rdata[2])
   );
 
   sram_512x32 u_snap_3 (
-    .clk    (clk),
-    .w_en   (snap_we[3]),
-    .w_addr (snap_waddr[3]),
-    .w_data (snap_wdata[3]),
-    .r_en   (snap_re[3]),
-    .r_addr (snap_raddr[3]),
-    .r_data (snap_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (snap_we[3]),
+    .w_addr  (snap_waddr[3]),
+    .w_data  (snap_wdata[3]),
+    .r_en    (snap_re[3]),
+    .r_addr  (snap_raddr[3]),
+    .r_data  (snap_rdata[3])
   );
 
   // spectrum macros, south row
   sram_512x32 u_spec_0 (
-    .clk    (clk),
-    .w_en   (spec_we[0]),
-    .w_addr (spec_waddr[0]),
-    .w_data (spec_wdata[0]),
-    .r_en   (spec_re[0]),
-    .r_addr (spec_raddr[0]),
-    .r_data (spec_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (spec_we[0]),
+    .w_addr  (spec_waddr[0]),
+    .w_data  (spec_wdata[0]),
+    .r_en    (spec_re[0]),
+    .r_addr  (spec_raddr[0]),
+    .r_data  (spec_rdata[0])
   );
 
   sram_512x32 u_spec_1 (
-    .clk    (clk),
-    .w_en   (spec_we[1]),
-    .w_addr (spec_waddr[1]),
-    .w_data (spec_wdata[1]),
-    .r_en   (spec_re[1]),
-    .r_addr (spec_raddr[1]),
-    .r_data (spec_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (spec_we[1]),
+    .w_addr  (spec_waddr[1]),
+    .w_data  (spec_wdata[1]),
+    .r_en    (spec_re[1]),
+    .r_addr  (spec_raddr[1]),
+    .r_data  (spec_rdata[1])
   );
 
   sram_512x32 u_spec_2 (
-    .clk    (clk),
-    .w_en   (spec_we[2]),
-    .w_addr (spec_waddr[2]),
-    .w_data (spec_wdata[2]),
-    .r_en   (spec_re[2]),
-    .r_addr (spec_raddr[2]),
-    .r_data (spec_rdata[2])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (spec_we[2]),
+    .w_addr  (spec_waddr[2]),
+    .w_data  (spec_wdata[2]),
+    .r_en    (spec_re[2]),
+    .r_addr  (spec_raddr[2]),
+    .r_data  (spec_rdata[2])
   );
 
   sram_512x32 u_spec_3 (
-    .clk    (clk),
-    .w_en   (spec_we[3]),
-    .w_addr (spec_waddr[3]),
-    .w_data (spec_wdata[3]),
-    .r_en   (spec_re[3]),
-    .r_addr (spec_raddr[3]),
-    .r_data (spec_rdata[3])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .w_en    (spec_we[3]),
+    .w_addr  (spec_waddr[3]),
+    .w_data  (spec_wdata[3]),
+    .r_en    (spec_re[3]),
+    .r_addr  (spec_raddr[3]),
+    .r_data  (spec_rdata[3])
   );
 
   // register ring

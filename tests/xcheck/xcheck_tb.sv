@@ -71,6 +71,24 @@ module xcheck_tb;
   defparam dut.u_spec_2.u_macro.VERBOSE = 0;
   defparam dut.u_spec_3.u_macro.VERBOSE = 0;
 
+  // Read data between reads
+  // The macro model makes dout1 unknown 1 ns after every edge of its clock and
+  // loads it after the falling edge of a read. The port clocks are gated, so
+  // the model sees no edge between reads and keeps the last data. Make dout1
+  // unknown 1 ns after every clk edge, as a free clock does, so that a read of
+  // a macro outside the cycle after its read shows at the outputs.
+  always @(posedge clk) begin
+    #1.0;
+    dut.u_snap_0.u_macro.dout1 = 'x;
+    dut.u_snap_1.u_macro.dout1 = 'x;
+    dut.u_snap_2.u_macro.dout1 = 'x;
+    dut.u_snap_3.u_macro.dout1 = 'x;
+    dut.u_spec_0.u_macro.dout1 = 'x;
+    dut.u_spec_1.u_macro.dout1 = 'x;
+    dut.u_spec_2.u_macro.dout1 = 'x;
+    dut.u_spec_3.u_macro.dout1 = 'x;
+  end
+
   // clocks
   always #(CLK_HALF) clk = ~clk;
 
