@@ -2,7 +2,8 @@ Own checks seen failing
 =======================
 
 Each of the project's own checks was run once on a bad input, in a scratch copy under ``build/``,
-and failed as it should. None of the bad inputs is committed.
+and failed as it should. Only the power report's bad inputs are committed, as sed edits in
+``tests/cases/``.
 
 .. list-table::
    :header-rows: 1
@@ -53,6 +54,24 @@ and failed as it should. None of the bad inputs is committed.
        nets
      - "no clock tree under clk, fe_clk, ring_clk"; the misses by corner; the missing file
        named; "1053 of 1054 clock net drivers have no parasitics", all with exit 1
+   * - ``scripts/power_report.sh``, macro ports
+     - Release 1.1's database and sign-off folder, with each case's copy of a file beside links
+       to the rest. ``tests/cases/power_halved_clock.sed`` edits the activity file so that it
+       sets ``u_snap_0/u_macro/clk0`` to half rate after it has annotated the pins, and the timer
+       keeps 1.6e8 toggles/s as it would on a gated clock that it does not see.
+       ``power_missing_select.sed`` deletes the entry of ``u_spec_3/u_macro/csb1``, and
+       ``power_view_no_rise_energy.sed`` was applied in place to the tt SRAM view in
+       ``build/flow/views/`` for one run, then undone. A sign-off folder without
+       ``activity/activity.tcl`` was also tried. Each was run as ``sed -f CASE.sed FILE >
+       COPY``, then ``scripts/power_report.sh --signoff COPY_FOLDER --threads 3 final.odb``.
+     - "u_snap_0/u_macro: 3.314 mW from the view's clock edges against the timer's 4.419 mW
+       internal power, the timer clocks clk0 at 1.6000e+08 against 8.0000e+07 toggles/s" and
+       "macro clock edges 34.245 mW against the timer's 35.349 mW internal power, more than 2%
+       apart", beside the clock pin check's miss on the same pin; "no activity for
+       u_spec_3/u_macro/csb1"; "no scalar internal rise_power on clk0 in the SRAM view"; the
+       missing file named; all with exit 1. An activity file whose macro clock entry is halved
+       where it stands passes, because the timer is then given the same rate and both figures
+       fall to 34.245 mW.
    * - ``scripts/check_floorplan.tcl``, outline and gaps
      - ``u_snap_1`` moved 40 um west in a copy of the closure floorplan's placed database
      - three failures: its edges off the 6.9 um grid, "north gap at 848.70 um 29.00 um wide, 60

@@ -4,6 +4,65 @@ proc to_mw {watts} {
   format %.3f [expr {$watts * 1e3}]
 }
 
+# Read one pin's activity entry as toggles a second and high share
+proc simulated_activity {pin} {
+  set key [string map {\\ {} / .} [get_full_name $pin]]
+  if {![info exists ::so::activity($key)]} {
+    error "no activity for [get_full_name $pin] ($key) in the activity file"
+  }
+  lassign $::so::activity($key) rate duty
+  if {![string is double -strict $rate] || ![string is double -strict $duty]} {
+    error "unparsed activity for $key: $::so::activity($key)"
+  }
+  list $rate $duty
+}
+
+# Read a clock pin's internal energy per rising and falling edge, in joules
+proc edge_energy {text pin joules} {
+  if {![regexp -indices "pin\\s*\\(\\s*$pin\\s*\\)\\s*\[\{\]" $text found]} {
+    error "no pin $pin in the SRAM view"
+  }
+  set body ""
+  set depth 0
+  for {set index [lindex $found 0]} {$index < [string length $text]} {incr index} {
+    set character [string index $text $index]
+    if {$character eq "\{"} {
+      incr depth
+    } elseif {$character eq "\}" && [incr depth -1] == 0} {
+      set body [string range $text [lindex $found 0] $index]
+      break
+    }
+  }
+  if {$body eq ""} {
+    error "pin $pin in the SRAM view has no closing brace"
+  }
+
+  # Read each edge's energies
+  set energy {}
+  foreach edge {rise fall} {
+    set values [regexp -all -inline "${edge}_power\\s*\\(\\s*scalar\\s*\\)\\s*\[\{\]\\s*values\\s*\\(\\s*\"(\[^\"\]+)\"" $body]
+    set values [lmap {all value} $values {string trim $value}]
+    if {![llength $values]} {
+      error "no scalar internal ${edge}_power on $pin in the SRAM view"
+    }
+    foreach value $values {
+      if {![string is double -strict $value]} {
+        error "unparsed ${edge}_power '$value' on $pin in the SRAM view"
+      }
+    }
+
+    # Stop on energies that depend on the pin states, because the sum below
+    # would have to weight each when condition as the timer does
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    if {$high - $low > 1e-6 * abs($high)} {
+      error "$pin ${edge}_power differs between its when conditions ($low to $high)"
+    }
+    lappend energy [expr {$high * $joules}]
+  }
+  return $energy
+}
+
 if {[catch {
   # Read sign-off's figures
   set signoff $::env(POWER_SIGNOFF)
@@ -129,11 +188,102 @@ if {[catch {
       }
     }
   }
+  set misses {}
   if {[llength $differing]} {
-    error "[llength $differing] of $compared clock pins are not at their simulated toggle rate,\
+    lappend misses "[llength $differing] of $compared clock pins are not at their simulated toggle rate,\
       first [lindex $differing 0]"
+  } else {
+    puts "Clock tree cells: [dict size $tree], every one of $compared clock net pins at its simulated toggle rate"
   }
-  puts "Clock tree cells: [dict size $tree], every one of $compared clock net pins at its simulated toggle rate"
+
+  # Read the view's energy per clock edge. Liberty gives internal energy in
+  # its capacitance unit times its voltage unit squared.
+  set view [open $sram_lib]
+  set view_text [read $view]
+  close $view
+  if {![regexp {capacitive_load_unit\s*\(\s*([0-9.]+)\s*,\s*(ff|pf)\s*\)} [string tolower $view_text] \
+      -> capacitance_count capacitance_unit]} {
+    error "no capacitive_load_unit in $sram_lib"
+  }
+  if {![regexp {voltage_unit\s*:\s*"([0-9.]+)(mv|v)"} [string tolower $view_text] -> voltage_count voltage_unit]} {
+    error "no voltage_unit in $sram_lib"
+  }
+  set farads [expr {$capacitance_count * [dict get {ff 1e-15 pf 1e-12} $capacitance_unit]}]
+  set volts [expr {$voltage_count * [dict get {mv 1e-3 v 1.0} $voltage_unit]}]
+  set joules [expr {$farads * $volts * $volts}]
+  set port_energy {}
+  foreach port {clk0 clk1} {
+    dict set port_energy $port [edge_energy $view_text $port $joules]
+  }
+
+  # Find the macros
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_sram_2kbyte_1rw1r_32x512_8"} continue
+    set name [$inst getName]
+    if {[string match u_snap_* $name]} {
+      dict set macros $name snapshot
+    } elseif {[string match u_spec_* $name]} {
+      dict set macros $name spectrum
+    } else {
+      error "SRAM $name is in neither the snapshot nor the spectrum bank"
+    }
+  }
+  set bank_sizes [lmap bank {snapshot spectrum} {llength [lsearch -all [dict values $macros] $bank]}]
+  if {$bank_sizes ne {4 4}} {
+    error "found [lindex $bank_sizes 0] snapshot and [lindex $bank_sizes 1] spectrum macros, 4 and 4 expected"
+  }
+
+  # Price each port's clock edges at its simulated rate
+  set port_rows {}
+  set macro_rows {}
+  foreach name [lsort [dict keys $macros]] {
+    set inst [$block findInst $name]
+    set edge_watts 0.0
+    set timer_rates {}
+    foreach {port access select} {clk0 write csb0 clk1 read csb1} {
+      set clock_pin [get_pins -quiet [[$inst findITerm $port] getName /]]
+      set select_pin [get_pins -quiet [[$inst findITerm $select] getName /]]
+      if {[llength $clock_pin] != 1 || [llength $select_pin] != 1} {
+        error "$name $port or $select not found by the timer"
+      }
+      lassign [simulated_activity $clock_pin] rate high
+      set selected [expr {1.0 - [lindex [simulated_activity $select_pin] 1]}]
+      lassign [dict get $port_energy $port] rise fall
+      set watts [expr {$rate / 2.0 * ($rise + $fall)}]
+      set edge_watts [expr {$edge_watts + $watts}]
+      lappend port_rows [list "[dict get $macros $name] $access" $name $port $rate $high $selected $watts]
+      lappend timer_rates $port [lindex [get_property $clock_pin activity] 0] $rate
+    }
+    set sta_inst [get_cells -quiet $name]
+    if {[llength $sta_inst] != 1} {
+      error "macro $name not found by the timer"
+    }
+    lassign [sta::instance_power $sta_inst [sta::cmd_scene]] internal switching leakage total
+    lappend macro_rows [list $name $edge_watts $internal $leakage $total $timer_rates]
+  }
+
+  # Hold the edges to the timer's internal power, macro by macro and in all.
+  # Leakage is left out because it would be about 3% of a gated total.
+  set sums {0.0 0.0 0.0 0.0}
+  foreach row $macro_rows {
+    lassign $row name edge_watts internal leakage total timer_rates
+    set sums [lmap sum $sums value [lrange $row 1 4] {expr {$sum + $value}}]
+    if {abs($edge_watts - $internal) <= 0.02 * max($edge_watts, $internal)} continue
+    set reason "$name: [to_mw $edge_watts] mW from the view's clock edges against the timer's\
+      [to_mw $internal] mW internal power"
+    foreach {port used simulated} $timer_rates {
+      if {abs($used - $simulated) > 0.01 * max($simulated, 1.0)} {
+        append reason ", the timer clocks $port at [format %.4e $used] against [format %.4e $simulated] toggles/s"
+      }
+    }
+    lappend misses $reason
+  }
+  lassign $sums edge_sum internal_sum
+  if {abs($edge_sum - $internal_sum) > 0.02 * max($edge_sum, $internal_sum)} {
+    lappend misses "macro clock edges [to_mw $edge_sum] mW against the timer's [to_mw $internal_sum] mW\
+      internal power, more than 2% apart"
+  }
 
   # Tabulate the groups beside sign-off
   puts ""
@@ -155,9 +305,56 @@ if {[catch {
   }
   puts [format "  %-24s %6d" all [dict size $tree]]
 
+  # Tabulate the macro ports
+  puts ""
+  puts "Macro ports at $corner, simulated activity, energy from $sram_lib"
+  dict for {port energy} $port_energy {
+    puts [format "  %s %.3f pJ a rising edge, %.3f pJ a falling edge" $port {*}[lmap value $energy {expr {$value * 1e12}}]]
+  }
+  puts [format "  %-20s %-5s %-15s %11s %6s %9s %8s" macro port group toggles/s high selected mW]
+  foreach row $port_rows {
+    lassign $row group name port rate high selected watts
+    puts [format "  %-20s %-5s %-15s %11.4e %6.3f %8.1f%% %8s" $name $port $group $rate $high \
+      [expr {$selected * 100}] [to_mw $watts]]
+  }
+
+  # Tabulate the port groups beside the estimate from release 1.1's
+  # activity, whose gated figure assumes each port clocked only when selected
+  set estimate {
+    "snapshot write" {23.8% 8.84 2.11}
+    "snapshot read" {23.8% 8.84 2.11}
+    "spectrum write" {3.4% 8.84 0.30}
+    "spectrum read" {"1.7 to 1.8%" 8.84 0.16}
+    all {"" 35.35 4.67}
+  }
+  puts ""
+  puts "Macro port groups, mW, beside the specification's estimate from release 1.1's activity"
+  puts [format "  %-15s %5s %9s %8s   %14s %10s %11s" group ports selected mW "est. selected" "est. free" "est. gated"]
+  dict for {group figures} $estimate {
+    set rows [expr {$group eq "all" ? $port_rows : [lsearch -all -inline -exact -index 0 $port_rows $group]}]
+    set watts [tcl::mathop::+ {*}[lmap row $rows {lindex $row 6}]]
+    set selected [expr {$group eq "all" ? "" :
+      [format %.1f%% [expr {100.0 * [tcl::mathop::+ {*}[lmap row $rows {lindex $row 5}]] / [llength $rows]}]]}]
+    puts [format "  %-15s %5d %9s %8s   %14s %10s %11s" $group [llength $rows] $selected [to_mw $watts] {*}$figures]
+  }
+
+  # Tabulate the macros beside the timer
+  puts ""
+  puts "Macro instances, mW, clock edges from the view beside the timer"
+  puts [format "  %-20s %8s %9s %9s %9s %11s" macro edges internal leakage total difference]
+  foreach row [list {*}$macro_rows [list all {*}$sums]] {
+    lassign $row name edge_watts internal
+    puts [format "  %-20s %8s %9s %9s %9s %10.2f%%" $name {*}[lmap value [lrange $row 1 4] {to_mw $value}] \
+      [expr {100.0 * ($edge_watts - $internal) / max($internal, 1e-12)}]]
+  }
+
 } message]} {
   puts $::errorInfo
   puts "POWER REPORT FAIL: $message"
+  exit 1
+}
+if {[llength $misses]} {
+  puts "POWER REPORT FAIL: [join $misses {; }]"
   exit 1
 }
 puts "POWER REPORT PASS"

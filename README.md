@@ -137,7 +137,7 @@ placed database and the floorplan and scan check.
 | `make scan-shift` | `scripts/scan_shift.sh`, a shift through all eight chains of the final netlist |
 | `make clock-report` | `scripts/clock_report.sh`, each clock tree by level, skew nominal and with OCV, insertion and transitions at every corner on sign-off's parasitics |
 | `make macro-pins` | `scripts/macro_pins.sh`, the worst slew at each group of SRAM inputs and the SRAM arcs that the paths tolerate |
-| `make power-report` | `scripts/power_report.sh`, OpenSTA's power groups beside sign-off's power figures |
+| `make power-report` | `scripts/power_report.sh`, OpenSTA's power groups beside sign-off's power figures, and the SRAM clock power by port beside the specification's estimate and the timer's macro figure |
 | `make tree-picture` | `runs/clock_tree.png`, the core clock tree over the floorplan |
 | `make latency`, `make xcheck` | the latency report and the four-state check |
 | `make model` | the model's self-checks and the bench's expected data in `tests/cases/` |
