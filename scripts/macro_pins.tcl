@@ -265,6 +265,30 @@ if {[catch {
     }
   }
 
+  # Report the enables of the port clock gates, which see the clock at the
+  # tap, ahead of the gate and leaf stages that the launching flops pass
+  set gate_pins [get_pins -quiet -hierarchical {u_snap_*/u_*_gate/u_icg/GATE u_spec_*/u_*_gate/u_icg/GATE}]
+  if {[llength $gate_pins] != 16} {
+    error "[llength $gate_pins] port clock gate enables found, 16 expected"
+  }
+  foreach {side way} {setup max hold min} {
+    set worst ""
+    foreach end [find_timing_paths -to $gate_pins -path_delay $way -group_path_count 16] {
+      set slack [get_property $end slack]
+      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+        set worst $slack
+        set worst_pin [get_full_name [get_property $end endpoint]]
+      }
+    }
+    if {$worst eq ""} {
+      error "no $side check at the port clock gate enables"
+    }
+    puts [format "Port clock gate enable %s slack %+.3f ns at %s" $side $worst $worst_pin]
+    if {$worst < 0} {
+      miss [format "port clock gate enable %s slack %+.3f ns at %s" $side $worst $worst_pin]
+    }
+  }
+
 } message]} {
   miss "stopped: $message"
 }
