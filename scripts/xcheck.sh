@@ -7,15 +7,17 @@ tag=xcheck
 title=XCHECK
 verdict_reason=0
 build=build/checks/xcheck
+bench=tests/xcheck/xcheck_tb.sv
 cycles=4000
 swaps=()
-usage_text="usage: $0 [--cycles N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--build DIR]"
+usage_text="usage: $0 [--cycles N] [--swap rtl/FILE.sv=build/checks/COPY.sv] [--bench FILE] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
   case "$1" in
     --cycles) cycles=$2; shift 2 ;;
     --swap) swaps+=("$2"); shift 2 ;;
+    --bench) bench=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     *) usage ;;
   esac
@@ -29,6 +31,9 @@ case "$icarus" in
   *) fail "Icarus Verilog 13 expected, found: $icarus" ;;
 esac
 need_kit_models
+
+[ -f "$bench" ] || fail "missing bench $bench"
+echo "xcheck: bench $bench"
 
 mkdir -p "$build"
 rm -f "$build"/*.vvp "$build"/*.log
@@ -50,7 +55,7 @@ echo "xcheck: SRAM model $sram, read through $build/sram_model.v (declaration of
 # compile
 echo "xcheck: compiling ${#files[@]} RTL files with $icarus"
 if ! iverilog -g2012 -gsupported-assertions -DFUNCTIONAL -DUNIT_DELAY= -s xcheck_tb -o "$build/xcheck.vvp" \
-    tests/xcheck/xcheck_tb.sv "${files[@]}" \
+    "$bench" "${files[@]}" \
     -l "$cells/primitives.v" -l "$cells/sky130_fd_sc_hd.v" -l "$build/sram_model.v" \
     > "$build/compile.log" 2>&1; then
   grep -v "UNIT_DELAY undefined\|sorry: constant selects in always_\|cannot be synthesized in an always_ff" "$build/compile.log" | head -n 40 || true
