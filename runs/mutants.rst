@@ -4,7 +4,9 @@ Surviving mutants
 Sign-off's mutation check draws 30 mutants over all modules and 20 in control logic. The bench
 catches 29 and 18 of them (bars 26 and 14), in every run since the first pass, and the same three
 survive. Each was examined to find a port-level test that would catch it. None exists, for the
-reasons below, so the bench is unchanged and the three stay listed as misses.
+reasons below, so the bench is unchanged and the three stay listed as misses. The same holds for
+the RTL with gated macro port clocks (commit e712e14), where two hand-written mutants of the port
+gates also survive (see Port clock gates below).
 
 Method
 ------
@@ -57,6 +59,49 @@ Mutant 108
 After the last butterfly both designs have stopped issuing. In the mutant the drain counter
 runs out and ``draining`` stays set while the engine's clock gate is closed. The next channel
 start, or a reset, clears it in both designs, and no output reads ``draining`` in between.
+
+Port clock gates
+----------------
+
+Each macro port's clock passes a gate whose enable is the port's chip select (``u_write_gate`` and
+``u_read_gate`` in ``sram_512x32``). On commit e712e14, ``signoff run signoff/helena_chn.toml -j 6
+--only design,bench,mutants`` gave 29 of 30 and 18 of 20 with survivors 11, 103 and 108 as above.
+Its only mutant in the wrapper was 8 (``w_en`` of ``u_snap_0`` stuck at 0 in ``!w_en``, the chip
+select, caught by the workload run), and none was drawn on a gate's ``GATE`` or ``SCE`` pin.
+
+The gate mutants were therefore written by hand, each alone, into ``rtl/sram_512x32.sv`` of a
+scratch copy of commit e712e14 with a build folder of its own, and the bench was run on each with
+``signoff run signoff/helena_chn.toml -j 6 --only design,bench --out build/signoff-mutant``. The
+unchanged RTL passed the bench with 16 of 16 items in the mutation run above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect on the macros
+     - Bench
+   * - ``GATE`` of ``u_read_gate`` stuck at 1 (``.enable (1'b1)``)
+     - ``clk1`` of every macro runs on every edge
+     - PASS, 16 of 16 items, survives
+   * - ``SCE`` of ``u_write_gate`` stuck at 1 (``.scan_en (1'b1)``)
+     - ``clk0`` of every macro runs on every edge
+     - PASS, 16 of 16 items, survives
+   * - ``GATE`` of ``u_write_gate`` stuck at 0 (``.enable (1'b0)``)
+     - no macro is ever written
+     - FAIL, 12 of 16 items: workload, saturation, sweeps and core_reset
+
+A port gate held open gives the port the free clock of release 1.1. At the extra edges the macro
+samples its chip select deasserted and neither reads nor writes, so its contents and the data of
+every read are unchanged. The only other effect is that the model sets ``dout1`` unknown 1 ns
+after each extra ``clk1`` edge. The read-data flops take ``dout1`` at the first edge after a read,
+before it goes unknown, and nothing reads it later. No port changes, and the mutant only spends
+the power that the gate saves (up to 2.21 mW a port at tt in the view). The bench judges function
+and not power, so these two survivors stay listed. They are not in sign-off's figures. A gate
+mutant shows at a port only where the gate stays closed on an access, as in the third row, where
+the sign-off run printed::
+
+    fail run/test=saturation: BENCH FAIL, after: [237345 ns] ERROR SPECTRUM word 0 of the clipped channel: expected 00000080, read 00000000
+    fail run/test=sweeps: BENCH FAIL, after: [305213 ns] ERROR STATUS after sweep 2: expected 00100000, read 00000000 (mask 001f021f)
 
 Weakness found on the way
 -------------------------

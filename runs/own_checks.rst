@@ -2,9 +2,9 @@ Own checks seen failing
 =======================
 
 Each of the project's own checks was run once on a bad input, in a scratch copy under ``build/``,
-and failed as it should. The earlier bad inputs were not kept. Those of the utilization test and
-of the release manifest are written by scripts in ``tests/cases/``, so that you can run them again
-(see Kept cases below).
+and failed as it should. The earlier bad inputs were not kept. Those of the utilization test, of
+the release manifest and of the four-state check's read data between reads are written by scripts
+in ``tests/cases/``, so that you can run them again (see Kept cases below).
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,11 @@ of the release manifest are written by scripts in ``tests/cases/``, so that you 
        against ``--commit HEAD~1``
      - "1 path(s) modified or untracked in the checkout" in the first two, "the checkout is at
        835179c..., not at HEAD~1" in the third, each with exit 1
+   * - ``scripts/xcheck.sh``, ``dout1`` between reads
+     - a ``spec_acc`` copy that answers a ring read of the spectrum one cycle late, from its
+       read-data flops loaded again two edges after the read
+     - ``ring_out`` unknown for 4 ring cycles while ``ring_out_valid`` is high, XCHECK FAIL, exit
+       1; XCHECK PASS on a copy of the bench without the unknown ``dout1``
 
 The supply gate also caught a real fault on its first runs: ``repair_design`` had used
 ``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
@@ -130,3 +135,26 @@ case. On commit 835179c it printed::
     == commit HEAD~1 named, FAIL expected
     RELEASE MANIFEST FAIL: the checkout is at 835179ce9852a99699c586f83ff122fd493a3ee5, not at HEAD~1 (fcc09730c09081fc9de5f7875d8b31ffa208918d)
     manifest cases: every case gave its expected verdict
+
+The four-state case needs no build. ``tests/cases/xcheck_late_read/run.sh`` makes the late-read
+copy of ``rtl/spec_acc.sv`` from the patch beside it and a copy of ``tests/xcheck/xcheck_tb.sv``
+without the block that sets ``dout1`` unknown after every ``clk`` edge, both under
+``build/cases/xcheck_late_read/``. It then runs ``scripts/xcheck.sh --swap --bench`` on each bench.
+The bad read is the ring read of ``SPECTRUM`` at 0x8081 after the sweep, which is served by
+``u_spec_0``. The copy takes the word at the second edge after the read. The port's gated clock
+stops after the read, so without the assignment the model still holds the word at that edge. On
+commit 4fff3f3 it printed::
+
+    == held, PASS expected
+    xcheck: 223325 ns ring read  0x8081 status 1 data 0x000000a4
+    ring_out with ring_out_valid high                     0  failed on any
+    XCHECK PASS
+    == unknown, FAIL expected
+    xcheck: MISS 223100 ns ring_out = xxxxxxxx while ring_out_valid is high
+    xcheck: 223325 ns ring read  0x8081 status 1 data 0xxxxxxxxx
+    ring_out with ring_out_valid high                     4  failed on any
+    XCHECK FAIL
+    late read: every case gave its expected verdict
+
+The unchanged RTL on the bench with the unknown ``dout1`` gives XCHECK PASS and reads 0x000000a4
+at 0x8081, the same word as the held run. Each run of the check takes about 15 s.
