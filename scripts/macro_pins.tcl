@@ -267,7 +267,7 @@ if {[catch {
 
   # Report the enables of the port clock gates, which see the clock at the
   # tap, ahead of the gate and leaf stages that the launching flops pass
-  set gate_pins [get_pins -quiet -hierarchical {u_snap_*/u_*_gate/u_icg/GATE u_spec_*/u_*_gate/u_icg/GATE}]
+  set gate_pins [get_pins -quiet -hierarchical {u_snap_?/u_*_gate/u_icg/GATE u_spec_?/u_*_gate/u_icg/GATE}]
   if {[llength $gate_pins] != 16} {
     error "[llength $gate_pins] port clock gate enables found, 16 expected"
   }
