@@ -109,6 +109,11 @@ are kept in ``tests/cases/``, as scripts, patches or sed edits, so that you can 
        read-data flops loaded again two edges after the read
      - ``ring_out`` unknown for 4 ring cycles while ``ring_out_valid`` is high, XCHECK FAIL, exit
        1; XCHECK PASS on a copy of the bench without the unknown ``dout1``
+   * - ``scripts/macro_pins.sh``, port clock gate enables
+     - its own first pattern for the gates, ``u_snap_*/u_*_gate``, which also matched
+       ``u_snap_writer/u_writer_gate``, on the trial timing-stage database of the gated RTL
+     - "stopped: 17 port clock gate enables found, 16 expected", MACRO PINS FAIL, exit 1. The
+       negative-slack branch was not seen failing.
 
 The supply gate also caught a real fault on its first runs: ``repair_design`` had used
 ``probe_p_8`` cells, which carry met5 shapes, and the flow now excludes them.
