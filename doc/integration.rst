@@ -113,10 +113,10 @@ Every kind of edit is counted against the checks, reset checks and arcs that the
 and the release stops on a difference, so that a check written as a table instead of a single
 value cannot keep its nominal figure unnoticed.
 
-The timing models and the model check read the flow's copy of the SRAM Liberty view, which holds
-every input to 0.25 ns of slew in place of the view's own limits, and the SRAM LEF copy adds an
-antenna gate area to every input (``make views``). The constraints and the delivered timing read
-the kit's SRAM view, as sign-off does. Use the kit's own SRAM views at chip level.
+Sign-off, the constraints, the timing models and the model check read the flow's SRAM Liberty
+view of their corner, ``build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_CORNER.lib`` (see SRAM
+views), and the delivered timing reads the hand-off's copy of it. The SRAM LEF copy adds an
+antenna gate area to every input. ``make views`` writes both.
 
 Pins
 ----

@@ -8,6 +8,19 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set cell_lib_dir $kit/sky130_fd_sc_hd/lib
 file mkdir $handoff_dir
 
+# Load one corner: cell views, the flow's SRAM view and sign-off's parasitics
+proc read_corner {corner} {
+  set sram_view $::views_dir/sky130_sram_2kbyte_1rw1r_32x512_8_$corner.lib
+  if {![file isfile $sram_view]} {
+    error "missing SRAM view $sram_view (make views)"
+  }
+  read_liberty $::cell_lib_dir/sky130_fd_sc_hd__$corner.lib
+  read_liberty $sram_view
+  read_db $::flow_dir/final.odb
+  read_spef $::parasitics_dir/$corner.spef
+  puts "Read $corner with $sram_view"
+}
+
 # Write the layout views of the routed database
 if {$step eq "database"} {
   read_db $flow_dir/final.odb
@@ -61,16 +74,13 @@ if {$step eq "database"} {
 #
 # The constraints take their reference registers from the sign-off tool's
 # at_mean_arrival, and sign-off evaluates it in a session of its own for
-# each corner, so the pin can differ by corner. Load the corner as sign-off
-# does, with the kit's views and sign-off's parasitics, and write the SDC
-# with the pin that the call chose in place of each call.
+# each corner, so the pin can differ by corner. Load the corner alone, as
+# sign-off does, and write the SDC with the pin that the call chose in
+# place of each call.
 if {$step eq "constraints"} {
   set mode $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
-  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-  read_liberty $kit/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-  read_db $flow_dir/final.odb
-  read_spef $parasitics_dir/$corner.spef
+  read_corner $corner
   set ::clock_tree_built 1
   set source_sdc constraints/helena_chn.$mode.sdc
   read_sdc $source_sdc
@@ -125,16 +135,13 @@ if {$step eq "constraints"} {
 
 # Write one timing model
 #
-# The model is written without port drivers, so that the chip's own count
-# once. An SDC with a driving cell on a clock port adds that cell's delay
-# to every arc of the model.
+# The model is written without port drivers, so that the chip's own
+# drivers count once. An SDC with a driving cell on a clock port adds that
+# cell's delay to every arc of the model.
 if {$step eq "model"} {
   set mode $::env(HANDOFF_MODE)
   set corner $::env(HANDOFF_CORNER)
-  read_liberty $cell_lib_dir/sky130_fd_sc_hd__$corner.lib
-  read_liberty $views_dir/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
-  read_db $flow_dir/final.odb
-  read_spef $parasitics_dir/$corner.spef
+  read_corner $corner
 
   # Drop the drivers, the port delays and the forwarded clock
   #

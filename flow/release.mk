@@ -72,7 +72,7 @@ handoff_corner = $(patsubst $(call handoff_mode,$(1))_%,%,$(1))
 $(HANDOFF_DIR)/helena_chn.def $(HANDOFF_DIR)/helena_chn.v $(HANDOFF_DIR)/helena_chn.lef &:
 	HANDOFF_STEP=database $(HANDOFF_SESSION) -log $(LOG_DIR)/handoff_database.log flow/handoff.tcl
 
-$(HANDOFF_DIR)/helena_chn_%.sdc:
+$(HANDOFF_DIR)/helena_chn_%.sdc: $(SRAM_VIEWS)
 	HANDOFF_STEP=constraints HANDOFF_MODE=$(call handoff_mode,$*) HANDOFF_CORNER=$(call handoff_corner,$*) \
 	  $(HANDOFF_SESSION) -log $(LOG_DIR)/handoff_constraints_$*.log flow/handoff.tcl
 

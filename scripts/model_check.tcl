@@ -106,7 +106,7 @@ if {[catch {
   # Flat side: the routed database with the model's own constraints
   if {$side eq "flat"} {
     set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
-    set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+    set sram_lib build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_$corner.lib
     set database $::env(MODEL_DATABASE)
     set spef $::env(MODEL_SPEF)
     set sdc $::env(MODEL_SDC)
