@@ -378,24 +378,46 @@ Timing models
 -------------
 
 There is a model for each mode at each corner, and each was written in an OpenROAD session of its
-own with that corner alone loaded. The arcs count from the block's pins. They contain the block's
-clock insertion, so your tree is balanced to the block's clock pins. Port drivers are left out,
-so that your own drivers count once. The shift models carry recovery and removal arcs for the
-three resets.
+own with that corner alone loaded. The arcs count from the block's pins. Apart from the east arcs
+of the ``func`` models (see below), they contain the block's clock insertion, so your tree is
+balanced to the block's clock pins. Port drivers are left out, so that your own drivers count
+once. The shift models carry recovery and removal arcs for the three resets.
 
 Derate the model as you derate your own cells, with a cell derate of 5% early and late. The
 model's clock-to-output arcs are written without derate and take yours. Its input checks are
 written with the block's own 5% derate on the paths inside the block, so your derate does not
 change them. The SRAM's corner views are inside the model.
 
-A model leaves out the credit for the clock path that the east lanes share with ``east_clk``
-inside the block, from the ``clk`` pin to the east leaf. The model's arc to each lane and its arc
-to ``east_clk`` both contain that path, and your derate takes one late and the other early, so
-the east lanes against ``east_clk`` come out pessimistic by about 10% of the shared path. On the
-release 1.1 database (6c9002b) the model's slack on the east lanes lies 0.234 to 0.237 ns below
-flat timing at ss, 0.133 to 0.134 ns at tt and 0.090 to 0.091 ns at ff (release 1.0: 0.253 to
-0.256, 0.142 to 0.144 and 0.094 to 0.095 ns). Every other port of the models lies within
-0.0016 ns of flat timing.
+The 38 east flops and the ``east_clk`` path hang on one leaf buffer of the core tree, so the
+path from the ``clk`` pin to that leaf is common to every lane and to ``east_clk``. Flat timing
+gives the derate on that path back as common-path credit. A model cannot carry that credit,
+because your derate takes a lane arc late and the ``east_clk`` arc early, or the reverse. In the
+``func`` models every east arc, both of ``east_clk``'s included, therefore starts at the leaf. It
+is the arc from ``clk`` less the leaf's rise delay, which the library's ``comment`` gives.
+
+.. list-table:: Rise delay from ``clk`` to the east leaf, release 1.1 database (commit 6c9002b)
+   :header-rows: 1
+
+   * - Corner
+     - ss
+     - tt
+     - ff
+   * - Left out of the ``func`` east arcs
+     - 2.354 ns
+     - 1.335 ns
+     - 0.905 ns
+
+Data against ``east_clk`` then comes out as in flat timing. On the release 1.1 database the lanes
+lie within 0.0015 ns of it at every corner. The fall of ``east_clk`` loses the same rise delay, so
+that it keeps its place against the lanes. A receiver on that edge is credited with the spread of
+the rise at the leaf, where flat timing takes the smaller spread of the fall, so the model is up
+to 0.011 ns optimistic at ss there. That figure comes from one comparison outside the model check.
+
+Time the east lanes against ``east_clk`` only. Measured against ``clk``, both ``east_clk`` and the
+lanes arrive early by the leaf's delay in the ``func`` models, so you must time any path between
+your ``east_clk`` and ``clk`` logic with the block flat (see Modes and constraints). The ``shift``
+constraints time the lanes against ``clk``, so the ``shift`` models keep the whole path in their
+east arcs.
 
 The block bounds the raw resets' wires inside itself: in functional mode from each reset pin to
 its synchronizer (12.5 ns for ``rst_n`` and ``fe_rst_n``, 50 ns for ``ring_rst_n``), and in shift
@@ -408,17 +430,15 @@ against its own clock in shift mode.
 parasitics, with the same clocks and zero port delays on both sides, and with the common path
 credit on the flat side as sign-off takes it. In ``func`` it compares the setup and hold slack of
 the west lanes against ``fe_clk``, the east lanes against ``east_clk``, the ring ports and
-``irq``. In ``shift`` it compares the scan ports and the recovery and removal of each reset at
-the flops of its own clock. Every slack of the model must lie within 0.030 ns of the flat one,
-except on the east lanes, which it prints on a line of their own. There the model may be up to
-0.35 ns pessimistic and at most 0.030 ns optimistic. The 0.35 ns is the 10% spread of the early
-and late derates over the longest shared path that the 3.5 ns insertion limit allows.
+``irq``. In ``shift`` it compares the scan ports, the east lanes against ``clk`` and the recovery
+and removal of each reset at the flops of its own clock. Every slack of the model must lie within
+0.030 ns of the flat one. The east lanes' range is also printed on a line of its own.
 
 A model's output arc takes your load as if it sat at the block's driver. Every port therefore has
 a ``buf_4`` at its pin, so the driver and the pin are a few microns apart. On the release 1.1
-database every model lies within 0.0016 ns of flat timing in both modes at every corner. Before
-the port buffers, ``scan_out[7]`` was driven from about 490 um inside the block and its model
-was 0.10 ns optimistic at ss.
+database every model lies within 0.0018 ns of flat timing in both modes at every corner, the east
+lanes included. Before the port buffers, ``scan_out[7]`` was driven from about 490 um inside the
+block and its model was 0.10 ns optimistic at ss.
 
 Lane budgets
 ------------
@@ -476,12 +496,12 @@ change on a lane would show.
 
 To time the east bus in your chip, define ``east_clk`` at the block's pin as a clock generated
 from your ``clk`` (see Modes and constraints), carry it and the 38 lanes to the demodulator bank,
-and time the lanes at the receiving flops against it with your own derate. Take the block's part
-from the lane budgets above, not from the model, whose east arcs carry the pessimism given under
-Timing models. At ss every lane then leaves the block between -0.358 and +0.008 ns of
-``east_clk`` with OCV, and your routing adds its own skew between each lane and ``east_clk``.
-For example, 0.45 ns of routing skew on the latest lane at ss puts it 0.06 ns outside the
-window by sign-off's method, although the OCV-free figure (-0.113 ns) would leave 0.06 ns.
+and time the lanes at the receiving flops against it with the ``func`` model and your own
+derate. The model gives the block's part as the lane budgets above do. At ss every lane leaves
+the block between -0.358 and +0.008 ns of ``east_clk`` with OCV, and your routing adds its own
+skew between each lane and ``east_clk``. For example, 0.45 ns of routing skew on the latest lane
+at ss puts it 0.06 ns outside the window by sign-off's method, although the OCV-free figure
+(-0.113 ns) would leave 0.06 ns.
 
 Clock trees
 -----------

@@ -226,6 +226,40 @@ if {$step eq "model"} {
   unset_timing_derate
   set nominal [port_slacks $checks]
 
+  # Measure the clock path that the east lanes share with east_clk
+  #
+  # The east flops and the east_clk path hang on one leaf of the core tree.
+  # The chip derates a lane arc late and the east_clk arc early, or the
+  # reverse, and so splits the path down to that leaf, which flat timing
+  # gives back as common-path credit. In func, where the lanes are timed
+  # against east_clk alone, the east arcs therefore start at the leaf. The
+  # shift constraints time the lanes against clk, so the shift arcs keep
+  # the whole path.
+  set east_lanes [get_ports {east_i[*] east_q[*] east_chan[*] east_valid east_frame}]
+  set east_names [lmap port $east_lanes {get_full_name $port}]
+  set shared 0.0
+  if {$mode eq "func"} {
+    set leaf_net [get_nets -of_objects [get_pins u_east/u_east_clk_buf/A]]
+    set leaf [get_pins -of_objects $leaf_net -filter "direction==output"]
+    if {[llength $leaf] != 1} {
+      error "$name: [llength $leaf] drivers on the east leaf net, 1 expected"
+    }
+    foreach port $east_lanes {
+      set path [lindex [find_timing_paths -to $port -unconstrained -group_path_count 1] 0]
+      set flop [get_cells -of_objects [get_property $path startpoint]]
+      set clock_pin [get_pins -of_objects $flop -filter "is_register_clock==1"]
+      if {[get_full_name [get_nets -of_objects $clock_pin]] ne [get_full_name $leaf_net]} {
+        error "$name: [get_full_name $port] is launched off the east leaf, at [get_full_name $clock_pin]"
+      }
+    }
+    set period [get_property [get_clocks clk] period]
+    set shared [get_property $leaf arrival_max_rise]
+    if {$shared <= 0.0 || $shared >= $period / 2} {
+      error "$name: east leaf rises $shared ns after clk, outside the first half period"
+    }
+    puts [format "East leaf %s, %.4f ns after clk" [get_full_name $leaf] $shared]
+  }
+
   # Edit the model
   #
   # Every check's scalar value takes its derate cost. In shift the resets
@@ -235,10 +269,14 @@ if {$step eq "model"} {
   # combinational: the writer gives east_clk clock-to-output arcs, and a
   # generated clock on that pin would then take the falling edge's arc,
   # whose rise has a negative delay. The rise is kept from the rising edge
-  # and the fall from the falling edge, so two tables of each arc go.
-  set counts {derated 0 retyped 0 combinational 0 dropped 0}
+  # and the fall from the falling edge, so two tables of each arc go. In
+  # func every delay table of the east arcs loses the shared path's rise
+  # delay. East_clk's fall takes the same amount as its rise, so that it
+  # keeps its place against the lanes, and the library's comment gives it.
+  set counts {derated 0 retyped 0 combinational 0 dropped 0 shortened 0 noted 0}
   set pin ""
   set type ""
+  set group ""
   set dropping 0
   set output [open $model w]
   foreach line $lines {
@@ -285,13 +323,28 @@ if {$step eq "model"} {
         continue
       }
     }
+
+    # Start an east arc at the leaf
+    if {$shared > 0.0} {
+      if {[regsub {^(\s*comment\s*:\s*)"";$} $line [format {\1"east_* and east_clk arcs start at the east clock leaf, %.4f ns after clk";} $shared] line]} {
+        dict incr counts noted
+      }
+      regexp {^\s*(\w+)\([^)]*\)\s*\{\s*$} $line -> group
+      if {($pin eq "east_clk" || $pin in $east_names) && $group in {cell_rise cell_fall}
+          && [regexp {^(\s*values\(")([^"]+)("\);)$} $line -> head values tail]} {
+        set values [lmap value [split $values ,] {format %.5f [expr {$value - $shared}]}]
+        set line $head[join $values ,]$tail
+        dict incr counts shortened
+      }
+    }
     puts $output $line
   }
   close $output
 
   # Hold every edit to its expected count
+  set east_tables [expr {$mode eq "func" ? 2 * [llength $east_names] + 2 : 0}]
   set expected [list derated $tables retyped [expr {$mode eq "shift" ? $reset_checks : 0}] \
-    combinational 2 dropped 4]
+    combinational 2 dropped 4 shortened $east_tables noted [expr {$mode eq "func"}]]
   foreach {edit count} $expected {
     if {[dict get $counts $edit] != $count} {
       error "$name: [dict get $counts $edit] edits of kind '$edit', $count expected"

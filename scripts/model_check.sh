@@ -10,17 +10,12 @@ views=build/handoff
 spef_dir=build/signoff/helena_chn/parasitics
 database=build/flow/final.odb
 tolerance=0.030
-
-# The model's east lanes lose the credit for the clock path they share with
-# east_clk, 10% of it with the derates, and the insertion limit of 3.5 ns
-# bounds that path.
-east_bound=0.35
 threads=2
 modes=()
 corners=()
 
 usage_text="usage: $0 [--views DIR] [--spef-dir DIR] [--database DB.odb] [--mode func|shift]...
-       [--corner NAME]... [--tolerance NS] [--east-bound NS] [--threads N] [--build DIR]"
+       [--corner NAME]... [--tolerance NS] [--threads N] [--build DIR]"
 
 # read options
 while [ $# -gt 0 ]; do
@@ -31,7 +26,6 @@ while [ $# -gt 0 ]; do
     --mode) modes+=("$2"); shift 2 ;;
     --corner) corners+=("$2"); shift 2 ;;
     --tolerance) tolerance=$2; shift 2 ;;
-    --east-bound) east_bound=$2; shift 2 ;;
     --threads) threads=$2; shift 2 ;;
     --build) build=$2; shift 2 ;;
     *) usage ;;
@@ -59,7 +53,7 @@ for mode in "${modes[@]}"; do
       [ "$side" = flat ] || tool=sta
       MODEL_SIDE=$side MODEL_MODE=$mode MODEL_CORNER=$corner MODEL_TABLE=$table \
         MODEL_DATABASE=$database MODEL_SPEF=$spef_dir/$corner.spef MODEL_SDC=$views/helena_chn.$mode.sdc \
-        MODEL_LIB=$views/helena_chn_${mode}_$corner.lib MODEL_TOLERANCE=$tolerance MODEL_EAST_BOUND=$east_bound \
+        MODEL_LIB=$views/helena_chn_${mode}_$corner.lib MODEL_TOLERANCE=$tolerance \
         run_session "$tool" "$threads" scripts/model_check.tcl "$log"
       show_log "$log"
       [ "$status" = 0 ] || break

@@ -15,10 +15,13 @@ proc bus {name width} {
   return $ports
 }
 
-# Ports checked in each mode: {direction clock kind names}
+# Ports checked in each mode: {direction clock kind names}. The east lanes
+# are timed against east_clk in func and against clk in shift, as the
+# constraints time them.
+set east_bus [concat [bus east_i 16] [bus east_q 16] [bus east_chan 4] east_valid east_frame]
 set checked(func) [list \
   [list in fe_clk data [concat [bus fe_i 10] [bus fe_q 10] fe_frame]] \
-  [list out east_clk data [concat [bus east_i 16] [bus east_q 16] [bus east_chan 4] east_valid east_frame]] \
+  [list out east_clk data $east_bus] \
   [list in ring_clk data [concat [bus ring_in 8] ring_in_valid]] \
   [list out ring_clk data [concat [bus ring_out 8] ring_out_valid]] \
   [list out clk data irq]]
@@ -29,6 +32,7 @@ set checked(shift) [list \
   [list out fe_clk data {scan_out[0]}] \
   [list out ring_clk data {scan_out[1]}] \
   [list out clk data [lrange [bus scan_out 8] 2 end]] \
+  [list out clk data $east_bus] \
   [list in fe_clk reset fe_rst_n] \
   [list in ring_clk reset ring_rst_n] \
   [list in clk reset rst_n]]
@@ -217,7 +221,6 @@ if {[catch {
   # Compare with the flat slacks
   if {$side eq "model"} {
     set tolerance $::env(MODEL_TOLERANCE)
-    set east_bound $::env(MODEL_EAST_BOUND)
     set input [open $table]
     set flat {}
     foreach line [split [string trim [read $input]] \n] {
@@ -248,23 +251,15 @@ if {[catch {
         }
         set error [expr {$model_slack - $flat_slack}]
         incr compared
-
-        # Hold the east lanes to their own bound on pessimism. The model
-        # cannot carry the credit for the clock path that a lane shares with
-        # east_clk, so it is pessimistic there by up to that credit.
-        if {$clock eq "east_clk"} {
+        if {$name in $east_bus} {
           lappend east_errors $error
-          if {$error < -$east_bound || $error > $tolerance} {
-            lappend ::failures [format "%s: model %+.3f ns from flat, outside %+.3f to %+.3f ns" \
-              $name $error -$east_bound $tolerance]
-          }
-        } else {
-          if {abs($error) > abs($worst)} {
-            set worst $error
-          }
-          if {abs($error) > $tolerance} {
-            lappend ::failures [format "%s: model %+.3f ns from flat" $name $error]
-          }
+          set east_clock $clock
+        }
+        if {abs($error) > abs($worst)} {
+          set worst $error
+        }
+        if {abs($error) > $tolerance} {
+          lappend ::failures [format "%s: model %+.3f ns from flat" $name $error]
         }
         lappend cells [format "%9.3f %9.3f %+8.3f" $flat_slack $model_slack $error]
       }
@@ -273,8 +268,8 @@ if {[catch {
     puts [format "Compared %d slacks in %s at %s, largest error %+.4f ns, tolerance %.3f ns" \
       $compared $mode $corner $worst $tolerance]
     if {[llength $east_errors]} {
-      puts [format "East lanes, apart from the largest error: model %+.3f to %+.3f ns from flat timing with the common path credit, allowed %+.3f to %+.3f ns" \
-        [tcl::mathfunc::min {*}$east_errors] [tcl::mathfunc::max {*}$east_errors] -$east_bound $tolerance]
+      puts [format "East lanes against %s: model %+.4f to %+.4f ns from flat timing" $east_clock \
+        [tcl::mathfunc::min {*}$east_errors] [tcl::mathfunc::max {*}$east_errors]]
     }
   }
 
