@@ -3,9 +3,9 @@ Own checks seen failing
 
 Each of the project's own checks was run once on a bad input, in a scratch copy under ``build/``,
 and failed as it should. The earlier bad inputs were not kept. Those of the utilization test, of
-the release manifest, of the power report and of the four-state check's read data between reads
-are kept in ``tests/cases/``, as scripts, patches or sed edits, so that you can run them again
-(see Kept cases below).
+the release manifest, of the power report, of the four-state check's read data between reads and
+of the model check's east lanes are kept in ``tests/cases/``, as scripts, patches, or sed and awk
+edits, so that you can run them again (see Kept cases below).
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +88,13 @@ are kept in ``tests/cases/``, as scripts, patches or sed edits, so that you can 
      - the ff model passed off as the ss one
      - ``MODEL CHECK FAIL: func ss_100C_1v60: 156 miss(es), first: fe_i[0]: model -0.384 ns from
        flat``
+   * - ``scripts/model_check.sh``, east lanes
+     - release 1.1's six models, whose ``func`` east arcs still held the clock path shared with
+       ``east_clk``; and the new ``func`` ss model with 0.05 ns added to the rise of
+       ``east_valid`` by ``tests/cases/model_east_valid_late.awk`` (see Kept cases)
+     - ``MODEL CHECK FAIL: func ss_100C_1v60: 76 miss(es), first: east_i[0]: model -0.235 ns
+       from flat``, with 76 misses at tt and at ff too; and ``east_valid: model +0.047 ns from
+       flat`` (hold), exit 1 in both
    * - East multicycle assertions in the testbench
      - a copy of ``east_tx`` with ``east_clk`` inverted, and one with ``east_valid`` and
        ``east_frame`` on the falling edge
@@ -182,3 +189,26 @@ commit 4fff3f3 it printed::
 
 The unchanged RTL on the bench with the unknown ``dout1`` gives XCHECK PASS and reads 0x000000a4
 at 0x8081, the same word as the held run. Each run of the check takes about 15 s.
+
+``tests/cases/model_east_valid_late.awk`` adds 0.05 ns to ``east_valid``'s rise table in a copy
+of a ``func`` model and stops unless it made exactly that edit. On commit 16ef51a, which became
+05a92fb when the branch moved onto main with the same flow and check scripts, with release 1.1's
+database and sign-off parasitics in ``build/``, the six models from their ``build/handoff/``
+targets and the folder from ``make release-model-views``, it was run as::
+
+    mkdir -p build/cases/model_east
+    cp -P build/checks/release/views/* build/cases/model_east/
+    rm build/cases/model_east/helena_chn_func_ss_100C_1v60.lib
+    awk -f tests/cases/model_east_valid_late.awk build/handoff/helena_chn_func_ss_100C_1v60.lib \
+      > build/cases/model_east/helena_chn_func_ss_100C_1v60.lib
+    scripts/model_check.sh --views build/cases/model_east --mode func --corner ss_100C_1v60 \
+      --build build/cases/model_east_check
+
+It printed::
+
+      east_valid     east_clk data      -0.394    -0.393   +0.001      -0.356    -0.309   +0.047
+    MODEL CHECK FAIL: 1 miss(es), first: east_valid: model +0.047 ns from flat
+    MODEL CHECK FAIL: func ss_100C_1v60: 1 miss(es), first: east_valid: model +0.047 ns from flat
+
+The setup side did not move (+0.001 ns, as on the unedited model), because ``east_valid``'s latest
+edge is its fall, which the edit leaves alone.
