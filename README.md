@@ -78,7 +78,7 @@ estimates.
 | Routing | no violation | 0 violations | release run |
 | Antennas | no violation | 0 nets | release run |
 | DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | release run |
-| Timing models | within 0.030 ns of flat timing; east lanes within their own bound | largest error 0.0016 ns; east lanes 0.234 to 0.237 ns pessimistic at ss, within 0.350 ns | `make release` on the release run's build |
+| Timing models | within 0.030 ns of flat timing, east lanes included | largest error 0.0018 ns; east lanes within 0.0015 ns against `east_clk` (0.234 to 0.237 ns pessimistic at ss before the east arcs started at the leaf) | `make model-check` on release 1.1's database, `runs/east_model.rst` |
 | Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release run; `--release` on its build |
 
 ## Open items
