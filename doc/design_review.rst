@@ -438,6 +438,120 @@ are the result.
        after.
      - release 1.1 run record
 
+Integration review of release 1.1
+---------------------------------
+
+Release 1.1 was read again as a chip team reads a hand-off, with its run, its records and its
+views. Findings Q1 to Q10 are the result. Their fixes are in the flow, the checks and the
+documents, and release 1.2 carries them with the SRAM port clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Release 1.1 can't be rebuilt from what names it. The tags are not kept, the named commit
+       4c6f21a sits on a side branch and its README still shows the candidate's skew miss, the
+       run took ``make route`` from c8a8e87 and the rest from 6c9002b, the check scripts were
+       reworked after the run (2bec3f3, 09eddfd), and the manifest passed with three modified
+       paths. The databases from global routing on differ byte-wise from a run of the same inputs.
+     - serious
+     - A release is one commit on ``main`` that holds everything its run used. ``make signoff
+       SIGNOFF_ARGS=--record`` and ``make release`` run on a clean clone of it in one piece at the
+       pinned thread count, and the next commit adds only the record and the pictures. The README
+       names each release by its commit and says which commits ran which stages of release 1.1.
+       The manifest fails on a modified or untracked path other than ``runs/signoff.csv``, which
+       it names with its checksum, and on a checkout other than the commit given
+       (``RELEASE_COMMIT``). The cause of the differing databases is in ``runs/determinism.rst``.
+     - release 1.2 run; the manifest's kept cases (``tests/cases/manifest_clone.sh``); the
+       global-route runs in ``runs/determinism.rst``
+   * - Q2
+     - The SRAM pin waiver said that no kit cell drives 0.04 ns at ss, but ``clkinv_16`` into 8 fF
+       gives 0.025 to 0.033 ns there at an input slew up to 0.10 ns.
+     - minor
+     - The reason now says that 0.04 ns is the largest input-slew index of the view's tables, so
+       every macro figure at the design's slews (0.125 ns on data pins and 0.196 ns on ``clk0``
+       at ss in release 1.1) is the view's extrapolation, and that meeting it would need a strong
+       inverter beside each of the 176 limited pins (22 a macro). The 0.25 ns limit and the
+       tolerance report stay the basis, and the specification says the same.
+     - ``signoff validate``; sign-off's timing check and ``make macro-pins`` in the release 1.2
+       run
+   * - Q3
+     - ``check_floorplan.tcl`` compared the constant 0.46 with its own window, read the
+       utilization that the floorplan stage wrote from synthesized area, and compared layer
+       settings with themselves. The manifest recorded modified paths and passed.
+     - moderate
+     - The check measures utilization from the databases' standard-cell and macro areas against
+       the core area, at the floorplan and after placement, and checks that the placed core and
+       macros are those of the floorplan. The layer lines are gone, since sign-off's routing
+       check holds the layers. The manifest fails as in Q1.
+     - ``make ci`` (check-floorplan); the kept cases ``tests/cases/floorplan_cut_core.tcl`` and
+       ``tests/cases/manifest_clone.sh``, each seen failing (own checks record)
+   * - Q4
+     - The SRAM was timed at ss and ff from its typical view with a 10% delay derate and its
+       checks at typical, while the kit's logic scales about 1.8 : 1 : 0.5 between ss, tt and ff.
+     - serious
+     - ``flow/sram_views.py`` derives a view for each corner: delays and transitions x 2.17 at ss
+       and x 0.43 at ff (the harsher decile of the kit's own cell delay ratios), each check scaled
+       the same way unless that eases it. The flow, sign-off (``[[macro]]`` views by role), the
+       reports and the hand-off read them, and the 10% derate is gone. On release 1.1's layout
+       the half-cycle read keeps +0.348 ns at ss and input hold +0.308 ns at ff.
+     - release 1.2 run: sign-off timing at ss, tt and ff, ``make macro-pins``, model check and
+       delivered timing
+   * - Q5
+     - The east timing model was 0.234 to 0.237 ns pessimistic at ss, 60% of the east budget,
+       because the model's lane arcs and ``east_clk`` arc both count the clock path that the lanes
+       and the forwarded clock share inside the block, which flat timing credits.
+     - moderate
+     - In the ``func`` models the east lanes and ``east_clk`` start at the east leaf: the leaf's
+       delay from ``clk`` comes off all their arcs, so the chip's derate meets the same paths as
+       in flat timing. The model check holds the east lanes to 0.030 ns like every port. The
+       ``func`` east arcs are then right against ``east_clk`` only, which the integration notes
+       state.
+     - model check in ``make release`` (release 1.2 run); kept case
+       ``tests/cases/model_east_valid_late.awk``; ``runs/east_model.rst``
+   * - Q6
+     - The README gave IR drop as 0.36% of 1.80 V only, 0.41% against the ss corner's 1.60 V.
+     - minor
+     - Both are given.
+     - release 1.2 run, drop check
+   * - Q7
+     - The stage keys left out the Makefile's recipes, and ``NUM_CORES`` was 8 while the records
+       said 7 threads.
+     - minor
+     - Each stage's key holds its recipe text too. ``NUM_CORES`` is fixed in the Makefile and a
+       value from the command line or the environment stops make. ``route`` and ``finish`` read
+       no SDC, which the Makefile says.
+     - dry runs on a scratch build (own checks record); release 1.2 run at the pinned count
+   * - Q8
+     - The hand-off read the kit's SRAM view in its SDC step and the flow's copy in its model
+       step, and one comment was garbled.
+     - minor
+     - Both steps, and the model check, read the flow's view of their corner through one
+       procedure, which stops on a missing view.
+     - ``make release`` in the release 1.2 run
+   * - Q9
+     - The record did not say where ``signoff run --release`` ran, although sign-off empties its
+       folder and ``make release`` used the same build.
+     - minor
+     - The release 1.2 record names the checkout, the build and the output folder of every run.
+     - release 1.2 record
+   * - Q10
+     - ``flow/balance.tcl`` opened with a 26-line summary, the Makefile's SRAM view edits were
+       dense, and the 0.06 um2 antenna gate area was not derived.
+     - minor
+     - The summary is gone and short comments stand at the steps. The view edits are in
+       ``flow/sram_views.py`` with counted edits. The specification derives the gate area: the
+       smallest of any kit input is 0.126 um2, and the kit's SRAM layout has 0.600 um2 behind
+       each data, address and select input and 0.222 um2 behind each clock, so 0.06 um2 only
+       overstates the antenna ratio.
+     - antenna check in the release 1.2 run
+
 SRAM port clocks of release 1.2
 -------------------------------
 
@@ -491,7 +605,8 @@ result.
        the model does, never by ``force``. Keep in ``tests/cases/`` a bad input that misreads a
        port read earlier in the sequence (a second, accumulating sweep if needed), and show it
        passing without the forcing and failing with it.
-     - four-state check on release 1.2, run on that bad input with and without the forcing
+     - four-state check; kept case ``tests/cases/xcheck_late_read`` (a spectrum ring read
+       answered one cycle late) passes without the forcing and fails with it
    * - G3
      - The plan puts the port gate's clock one stage and 0.4 ns ahead of the enable's launching
        flops. The gate's clock is taken at the tap, ahead of both the gate and the leaf stage,
@@ -514,4 +629,5 @@ result.
      - minor
      - The plan names that survivor and its reason for ``runs/mutants.rst``, and notes that
        ``GATE`` stuck at 0 stops the port and is caught by the workload run.
-     - sign-off mutants on the release 1.2 RTL
+     - sign-off mutants on the gated RTL (29 of 30, 18 of 20, no mutant drawn on a port gate);
+       the bench on hand-written port gate mutants, listed in ``runs/mutants.rst``
