@@ -13,7 +13,7 @@ SUM_DIR := $(FLOW_DIR)/sums
 # Thread count of every run and record. A count given on the command line
 # stops make rather than being ignored, and one in the environment is
 # overridden.
-NUM_CORES := 8
+NUM_CORES := 12
 ifneq ($(origin NUM_CORES),file)
 $(error NUM_CORES=$(NUM_CORES) from the $(origin NUM_CORES) is refused, because the Makefile fixes the thread count)
 endif
