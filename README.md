@@ -25,23 +25,33 @@ registers in [doc/interface.rst](doc/interface.rst), the plan's review findings 
 
 ## Status
 
-**Release 1.0 is commit 2568f66 (tag release-1.0), signed off.** Its record is
-[runs/release.rst](runs/release.rst).
+**Release 1.0 is commit 2568f66, signed off.** Its record is [runs/release.rst](runs/release.rst).
 
-**Release 1.1 is tag release-1.1 (commit 4c6f21a), signed off.** It answers the integration review
-of release 1.0 (H1 to H4, L1 to L5 in the design review) with a new core clock tree, balanced again
-on the routed extraction, transition limits on clock nets and SRAM inputs, lane and clock reports
-read with OCV, and `make release`. The release run began on a clean clone with `build/` empty and
-ran `make route` on c8a8e87; the clone then moved to 6c9002b, which changes only the ECO stage, and
-`make signoff SIGNOFF_ARGS=--record` went on from there, 163 min in all on 7 threads. `signoff run`
-ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at ss, tt and ff, and every own check
-passed. `make release` then built and checked the hand-off with its manifest, and `signoff run
---release` on the same build, beside the locked limits, ended SIGNOFF PASS (30 checks, lock and
-record included). The record is [runs/release_1_1.rst](runs/release_1_1.rst), and
-`runs/signoff.csv` is the release run's.
+**Release 1.1 is commit 4c6f21a, signed off.** It answers the integration review of release 1.0
+(H1 to H4, L1 to L5 in the design review) with a new core clock tree, balanced again on the routed
+extraction, transition limits on clock nets and SRAM inputs, lane and clock reports read with OCV,
+and `make release`. Its run did not follow the rule that release 1.2 keeps. It began on a clean
+clone with `build/` empty and ran `make route` on c8a8e87, and the clone then moved to 6c9002b,
+which changes only the ECO stage, for `make signoff SIGNOFF_ARGS=--record` and `make release`,
+163 min in all with `NUM_CORES=7` given on the command line. The check scripts were reworked
+after the run (2bec3f3, 09eddfd, with 55 before-and-after runs giving the same output), so the
+scripts in 4c6f21a are not the ones that ran. 4c6f21a is 6c9002b with the run's
+`runs/signoff.csv`, on a side branch merged into `main` as cb4935c, and its README still showed
+the candidate's skew. `signoff run` ended **SIGNOFF PASS** (28 checks) in `func` and `shift` at
+ss, tt and ff, and every own check passed. `signoff run --release` on the same build, beside the
+locked limits, ended SIGNOFF PASS (30 checks, lock and record included). The record is
+[runs/release_1_1.rst](runs/release_1_1.rst).
 
-RTL freeze: the RTL as of commit 60c5a0f, unchanged since, is frozen. Release 1.1 changes no
-function.
+**Release 1.2** gates the SRAM port clocks to recover power and answers the integration review of
+release 1.1 (Q1 to Q10 in the design review). A release is one commit on `main` that holds
+everything its run used: `make signoff SIGNOFF_ARGS=--record` and `make release` run on a clean
+clone of it in one piece, and the next commit adds only the record and the pictures.
+
+RTL freeze: the RTL as of commit 60c5a0f was frozen for releases 1.0 and 1.1. Release 1.2
+changes it only in the SRAM wrapper, which gates each port's clock with its chip select, and in
+the top level's connection of `scan_en` to the wrappers (commit e712e14). The reason is power:
+the SRAM view charges every clock edge whatever the chip select (specification, Macro port
+clocks). The function at every port is unchanged, which the locked testbench shows.
 
 ## Targets and results
 
@@ -106,12 +116,17 @@ Nothing is pending in sign-off. These stay open:
 - Three mutants survive. Each was run as a shadow beside the design through every bench run, and
   none changes a port where the interface defines its value, so no test can catch them
   ([runs/mutants.rst](runs/mutants.rst)). They stay listed as misses of the bench.
+- A port clock gate whose enable or test enable is stuck at 1 keeps that port's clock running and
+  changes no port, so the locked bench passes on it (hand-written mutants, listed in
+  [runs/mutants.rst](runs/mutants.rst)). Only power shows it. Sign-off's own sample drew no such
+  mutant.
 - Sign-off's exceptions check notes that the east multicycle is not proved there. The testbench
   asserts its premise at the east pins in every run, and the specification derives it.
-- The SRAM's 10% derate covers its delay arcs only; its setup and hold checks stay at the view's
-  values. Sign-off holds the SRAM inputs only to the constraints' design-wide 1.0 ns, since the
-  timer takes no slew limit on a pin; the 0.25 ns limit is held by the flow's copy of the SRAM view
-  and checked by `make macro-pins`.
+- The SRAM has a typical view only. The flow derives a view for each corner by the kit's own
+  scaling (specification, Macro rows), so every macro figure is an estimate from scaled typical
+  data. Sign-off holds the SRAM inputs only to the constraints' design-wide 1.0 ns, since the
+  timer takes no slew limit on a pin; the 0.25 ns limit is held by the flow's views and checked
+  by `make macro-pins`.
 - The cell count (66,400 synthesized) is 66% over the requirements' 40,000. The plan's correction
   to about 64,000 cells at TAPS = 4 with the delay-mapping recipe stands in the specification;
   the locked size limit is 80,000.
