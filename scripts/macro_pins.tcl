@@ -53,6 +53,22 @@ proc tolerance {pins kind} {
   return [concat $worst $least]
 }
 
+# Find the worst slack and its pin among the paths to some pins
+proc worst_slack {pins way what} {
+  set worst ""
+  foreach end [find_timing_paths -to $pins -path_delay $way -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+      set worst_pin [get_full_name [get_property $end endpoint]]
+    }
+  }
+  if {$worst eq ""} {
+    error "no $what"
+  }
+  return [list $worst $worst_pin]
+}
+
 # Return the delay from the falling edge at clk1 to a read data pin on a
 # path that starts there. An ideal clock falls at half its period. The path
 # is read before the clock pin, whose arrival query frees it.
@@ -242,17 +258,7 @@ if {[catch {
     }
   }
   foreach {side way} {setup max hold min} {
-    set worst ""
-    foreach end [find_timing_paths -to $data_pins -path_delay $way -group_path_count 1] {
-      set slack [get_property $end slack]
-      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-        set worst_pin [get_full_name [get_property $end endpoint]]
-      }
-    }
-    if {$worst eq ""} {
-      error "no $side check at the macro inputs"
-    }
+    lassign [worst_slack $data_pins $way "$side check at the macro inputs"] worst worst_pin
     set room [expr {[tcl::mathfunc::max {*}[dict values $limits]] / 2.0}]
     if {$trial_limit ne ""} {
       set room [expr {$trial_limit / 2.0}]
@@ -272,17 +278,7 @@ if {[catch {
     error "[llength $gate_pins] port clock gate enables found, 16 expected"
   }
   foreach {side way} {setup max hold min} {
-    set worst ""
-    foreach end [find_timing_paths -to $gate_pins -path_delay $way -group_path_count 16] {
-      set slack [get_property $end slack]
-      if {[string is double -strict $slack] && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-        set worst_pin [get_full_name [get_property $end endpoint]]
-      }
-    }
-    if {$worst eq ""} {
-      error "no $side check at the port clock gate enables"
-    }
+    lassign [worst_slack $gate_pins $way "$side check at the port clock gate enables"] worst worst_pin
     puts [format "Port clock gate enable %s slack %+.3f ns at %s" $side $worst $worst_pin]
     if {$worst < 0} {
       miss [format "port clock gate enable %s slack %+.3f ns at %s" $side $worst $worst_pin]
