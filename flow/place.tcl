@@ -161,6 +161,36 @@ foreach inst [$block getInsts] {
 }
 puts "Buffered $buffered macro inputs beside their pins"
 
+# Move the port clock gates into the band at its edge nearest their macro's
+# clock pin. Placement leaves those of the far-edge clk0 pins in the macro
+# rows, which hold only repeaters, and the tree stage places every gate again.
+set band_margin [expr {round(($macro_halo + 5.0) * $dbu)}]
+set port_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_s(nap|pec)_[0-3]/u_(write|read)_gate/u_icg$} [$inst getName]]} continue
+  set pin ""
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set pin [$iterm getBBox]
+    }
+  }
+  if {$pin eq ""} {
+    error "[$inst getName] drives no macro clock pin"
+  }
+  set height [[$inst getMaster] getHeight]
+  if {[$pin yMin] > ($band_bottom + $band_top) / 2} {
+    set y [expr {$band_top - $band_margin - $height}]
+  } else {
+    set y [expr {$band_bottom + $band_margin}]
+  }
+  $inst setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] $y
+  incr port_gates
+}
+if {$port_gates != 16} {
+  error "moved $port_gates port clock gates into the band, 16 expected"
+}
+puts "Moved $port_gates port clock gates into the band"
+
 # Repair slew, capacitance and fanout with resizing and buffers, with a
 # margin because legalization lengthens some wires afterwards
 estimate_parasitics -placement
