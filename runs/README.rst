@@ -154,6 +154,16 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0
      - 0
      - 615,303 um2 of cells; clk skew 0.406 nominal, 0.617 with OCV
+   * - Routing stages run twice again on release 1.1's timing database (`determinism.rst`)
+     - c5e731a (stage scripts as 6c9002b)
+     - global route, antenna repair and detailed route, twice side by side, with every database
+       equal to release 1.1's byte for byte
+     - as release 1.1 (logs equal)
+     - as release 1.1
+     - as release 1.1
+     - 0
+     - 0
+     - as release 1.1
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``

@@ -1,0 +1,96 @@
+Repeatability of the routing stages
+===================================
+
+The release 1.1 record says that its databases from global routing on differ byte for byte from
+the candidate's run of the same inputs while the stages' logs agree. The candidate's build was no
+longer on hand. The build that was on hand beside release 1.1's is the validation run's (the
+Validation run section of the release 1.1 record), recognized by its ECO stage's 32 routing
+violations and its sign-off, which failed only on the record. It is not a run of the same inputs.
+Its timing stage ran the script from before eb980e1 and padded the 21 west lanes, so its
+``timing.odb`` already differs, and so do the logs from the timing stage on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Validation run
+   * - Timing log, west lanes
+     - ``func setup slack 5.947741, no delay cells``
+     - ``func setup slack 5.802761, 21 delay cells``
+   * - Instances and nets in ``timing.odb``
+     - 119,725 and 72,524
+     - 119,746 and 72,545 (``u_fe_capture/west_pad_*``, ``dlygate4sd1_1``)
+   * - Global route, wire length and vias
+     - 4,245,197 um, 474,661
+     - 4,245,839 um, 474,736
+   * - Antenna stage, diodes
+     - 1,988
+     - 1,981
+   * - Detailed route, wire length
+     - 3,249,421 um
+     - 3,250,246 um
+   * - ``grt.odb``, bytes
+     - 94,154,024
+     - 94,172,320
+
+The databases up to ``cts.odb`` are equal, and the two ``timing.odb`` files first differ at byte
+1,728,079. The record's 36 bytes match no pair of these builds' databases, and they could not be
+checked against the candidate's.
+
+Repeat runs
+-----------
+
+To test the stages themselves, the global-route stage was run twice side by side on a copy of
+release 1.1's ``timing.odb``, each in its own folder with ``FLOW_DIR`` and 3 threads, then the
+antenna stage (3 threads each) and detailed routing (4 threads each) on each result. Release 1.1
+ran the same scripts on 7 threads. The commands are the Makefile's recipes, for example::
+
+    FLOW_DIR=build/flow/a openroad -no_init -no_splash -threads 3 -exit \
+      -log build/flow/a/logs/grt.log flow/grt.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Run A
+     - Run B
+     - Release 1.1
+   * - ``grt.odb``
+     - 7b95e56c
+     - 7b95e56c
+     - 7b95e56c
+   * - ``route.guide``
+     - ca3652e9
+     - ca3652e9
+     - ca3652e9
+   * - ``antenna.odb``
+     - d52aa4da
+     - d52aa4da
+     - d52aa4da
+   * - ``route.odb``
+     - 2827b3ca
+     - 2827b3ca
+     - 2827b3ca
+
+The checksums are the first digits of each file's MD5. The logs of the three runs differ only in
+run time and memory, and the detailed router's violation and antenna reports are equal. The two
+global-route stages took 30 min side by side, the antenna stages 2 min and detailed routing 62
+min.
+
+Global routing and antenna repair give the same bytes at 3 and 7 threads, and detailed routing at
+4 and 7 threads, so no script was changed. A search of the databases' strings found no path or
+date. The block's properties are the resizer's sizing limits, the floorplan's utilization and the
+bus order of nine ports, and ``cts.odb`` already holds all of them. Note that ``grt.odb`` also
+keeps the global routes as guides (521,916 on 72,729 nets), so a byte compare covers them as well.
+
+A difference between the databases of two runs therefore points at their inputs. Before you
+compare figures, compare the two runs' scripts and stage logs. The checksums under
+``build/flow/sums`` name the scripts only where ``make`` ran every stage, which the validation run
+did not.
+
+Not checked
+-----------
+
+The ECO and finishing stages were not run again. Every run used the same machine and the same
+OpenROAD build, and a different build of the tool can route differently.
