@@ -34,7 +34,17 @@ routing 32 min, the lane check on the routed database 1 min, the ECO stage 30 mi
 detailed routing printed the same logs as the candidate's run of fae5889 below, apart from run
 times. Their databases up to timing repair are equal byte for byte. From global routing on they
 differ from the candidate's (36 bytes longer, and shifted from about the middle of the file),
-although the stages' logs, including wire length, vias and violations, agree. Detailed routing ended with 0 violations, and the ECO stage printed::
+although the stages' logs, including wire length, vias and violations, agree.
+
+Correction, made with release 1.2: the comparison above can't be reproduced. The candidate's build
+was gone by then, and the build on hand that the comparison was taken for is the validation run's,
+whose timing stage ran an older script and whose databases differ from release 1.1's from
+``timing.odb`` on, with different logs. Two repeat runs of global routing, antenna repair and
+detailed routing on release 1.1's ``timing.odb`` gave databases equal byte for byte to each other
+and to release 1.1's (``runs/determinism.rst``). The stages are repeatable, and the sentences
+above on equal and differing databases are withdrawn.
+
+Detailed routing ended with 0 violations, and the ECO stage printed::
 
     ECO before: 2 slew and capacitance violations
     Balance: 6878 clk sinks, late arrivals at ss 2.680 to 3.167 ns, spread 0.742 ns
