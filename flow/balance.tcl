@@ -82,6 +82,26 @@ proc balance_slew {inst} {
   return $worst
 }
 
+# Give a cell's output slew limit: the sink limit where it drives a register
+# or macro clock pin, else the tree's own
+proc balance_slew_limit {inst} {
+  foreach iterm [[[balance_output $inst] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![balance_tree_cell [$iterm getInst]]} {
+      return $::sink_slew_limit
+    }
+  }
+  return $::clock_slew_limit
+}
+proc balance_tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  foreach kind $::balance_kinds {
+    if {$master in $kind} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # List a master's neighbours in its kind, larger first
 proc balance_neighbours {master} {
   foreach kind $::balance_kinds {
@@ -109,13 +129,14 @@ proc balance_step {sinks towards state} {
     set name [$inst getName]
     if {$name ni $::balance_fixed && (![dict exists $::balance_counts $name] || [dict get $::balance_counts $name] < $::balance_cell_changes)} {
       set slew_before [balance_slew $inst]
+      set slew_limit [balance_slew_limit $inst]
       foreach other [balance_neighbours $master] {
         $inst swapMaster [[ord::get_db] findMaster $other]
         set new_state [balance_spread $sinks]
         set new_spread [lindex $new_state 0]
         set moved [expr {$towards * ([get_property $pin arrival_max_rise] - $before)}]
         if {$new_spread <= $spread && ($spread - $new_spread >= $::balance_gain || $moved >= $::balance_gain) &&
-            [balance_slew $inst] <= max($slew_before, $::clock_slew_limit)} {
+            [balance_slew $inst] <= max($slew_before, $slew_limit)} {
           dict incr ::balance_counts $name
           dict incr ::balance_changes "[string map {sky130_fd_sc_hd__ {}} $master] to [string map {sky130_fd_sc_hd__ {}} $other]"
           puts [format "Balance: %s %s to %s for %s, spread %.3f ns, late arrivals %.3f to %.3f ns" $name \
@@ -134,13 +155,14 @@ proc balance_step {sinks towards state} {
 proc balance_clock_tree {} {
   set sinks [balance_sinks]
 
-  # Leave the east leaf and its gate alone. The leaf also launches east_clk,
-  # and the lane window is checked on its own after this stage.
+  # Leave the east leaf alone, because it launches both the lanes and
+  # east_clk. Its gate moves both alike, and the lane window is checked on
+  # its own after this stage.
   set east_leaf [$::block findInst clk_east_leaf]
   if {$east_leaf eq "NULL"} {
     error "balance: clk_east_leaf is missing"
   }
-  set ::balance_fixed [list clk_east_leaf [[balance_driver [balance_input $east_leaf]] getName]]
+  set ::balance_fixed [list clk_east_leaf]
   set ::balance_counts {}
   set ::balance_changes {}
   set state [balance_spread $sinks]
