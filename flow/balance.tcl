@@ -82,15 +82,20 @@ proc balance_slew {inst} {
   return $worst
 }
 
-# Give a cell's output slew limit: the sink limit where it drives a register
-# or macro clock pin, else the tree's own
+# Give a cell's slew limit: the tree stage's sink limit where it drives a
+# register or macro clock pin, else 90% of the 0.40 ns limit on tree nets.
+# The tree stage builds to 80%, which leaves room for routing that this
+# stage has already done.
+set balance_tree_slew_limit 0.36
 proc balance_slew_limit {inst} {
   foreach iterm [[[balance_output $inst] getNet] getITerms] {
-    if {[$iterm isInputSignal] && ![balance_tree_cell [$iterm getInst]]} {
+    set other [$iterm getInst]
+    if {[$iterm isInputSignal] && ![balance_tree_cell $other] &&
+        ![string match *__diode_* [[$other getMaster] getName]]} {
       return $::sink_slew_limit
     }
   }
-  return $::clock_slew_limit
+  return $::balance_tree_slew_limit
 }
 proc balance_tree_cell {inst} {
   set master [[$inst getMaster] getName]
