@@ -71,13 +71,11 @@ proc balance_output {inst} {
   return NULL
 }
 
-# Read the worst slew at a cell's input and output nets
-proc balance_slew {inst} {
+# Read the worst slew on a pin's net
+proc balance_slew {iterm} {
   set worst 0.0
-  foreach iterm [list [balance_input $inst] [balance_output $inst]] {
-    foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
-      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    }
+  foreach pin [get_pins -of_objects [get_nets [[$iterm getNet] getName]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
   return $worst
 }
@@ -133,15 +131,17 @@ proc balance_step {sinks towards state} {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
     if {$name ni $::balance_fixed && (![dict exists $::balance_counts $name] || [dict get $::balance_counts $name] < $::balance_cell_changes)} {
-      set slew_before [balance_slew $inst]
-      set slew_limit [balance_slew_limit $inst]
+      set input_before [balance_slew [balance_input $inst]]
+      set output_before [balance_slew [balance_output $inst]]
+      set output_limit [expr {max($output_before, [balance_slew_limit $inst])}]
+      set input_limit [expr {max($input_before, $::balance_tree_slew_limit)}]
       foreach other [balance_neighbours $master] {
         $inst swapMaster [[ord::get_db] findMaster $other]
         set new_state [balance_spread $sinks]
         set new_spread [lindex $new_state 0]
         set moved [expr {$towards * ([get_property $pin arrival_max_rise] - $before)}]
         if {$new_spread <= $spread && ($spread - $new_spread >= $::balance_gain || $moved >= $::balance_gain) &&
-            [balance_slew $inst] <= max($slew_before, $slew_limit)} {
+            [balance_slew [balance_output $inst]] <= $output_limit && [balance_slew [balance_input $inst]] <= $input_limit} {
           dict incr ::balance_counts $name
           dict incr ::balance_changes "[string map {sky130_fd_sc_hd__ {}} $master] to [string map {sky130_fd_sc_hd__ {}} $other]"
           puts [format "Balance: %s %s to %s for %s, spread %.3f ns, late arrivals %.3f to %.3f ns" $name \
