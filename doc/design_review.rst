@@ -468,8 +468,9 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        The manifest fails on a modified or untracked path other than ``runs/signoff.csv``, which
        it names with its checksum, and on a checkout other than the commit given
        (``RELEASE_COMMIT``). The cause of the differing databases is in ``runs/determinism.rst``.
-     - release 1.2 run; the manifest's kept cases (``tests/cases/manifest_clone.sh``); the
-       global-route runs in ``runs/determinism.rst``
+     - the manifest's kept cases (``tests/cases/manifest_clone.sh``); the repeat runs in
+       ``runs/determinism.rst``; the release run of cb04a97 followed the rule and failed on the
+       clock report (``runs/release_1_2.rst``), so the rule's first release is still to come
    * - Q2
      - The SRAM pin waiver said that no kit cell drives 0.04 ns at ss, but ``clkinv_16`` into 8 fF
        gives 0.025 to 0.033 ns there at an input slew up to 0.10 ns.
@@ -479,8 +480,8 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        at ss in release 1.1) is the view's extrapolation, and that meeting it would need a strong
        inverter beside each of the 176 limited pins (22 a macro). The 0.25 ns limit and the
        tolerance report stay the basis, and the specification says the same.
-     - ``signoff validate``; sign-off's timing check and ``make macro-pins`` in the release 1.2
-       run
+     - ``signoff validate``; sign-off's timing check and ``make macro-pins`` in the release run of
+       cb04a97
    * - Q3
      - ``check_floorplan.tcl`` compared the constant 0.46 with its own window, read the
        utilization that the floorplan stage wrote from synthesized area, and compared layer
@@ -501,8 +502,8 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        the same way unless that eases it. The flow, sign-off (``[[macro]]`` views by role), the
        reports and the hand-off read them, and the 10% derate is gone. On release 1.1's layout
        the half-cycle read keeps +0.348 ns at ss and input hold +0.308 ns at ff.
-     - release 1.2 run: sign-off timing at ss, tt and ff, ``make macro-pins``, model check and
-       delivered timing
+     - release run of cb04a97: sign-off timing at ss, tt and ff and ``make macro-pins`` (read data
+       +0.21 ns at ss), model check and delivered timing run alone on its build
    * - Q5
      - The east timing model was 0.234 to 0.237 ns pessimistic at ss, 60% of the east budget,
        because the model's lane arcs and ``east_clk`` arc both count the clock path that the lanes
@@ -513,13 +514,13 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        in flat timing. The model check holds the east lanes to 0.030 ns like every port. The
        ``func`` east arcs are then right against ``east_clk`` only, which the integration notes
        state.
-     - model check in ``make release`` (release 1.2 run); kept case
-       ``tests/cases/model_east_valid_late.awk``; ``runs/east_model.rst``
+     - model check on release 1.1's database (``runs/east_model.rst``) and on the release run of
+       cb04a97 (east lanes within 0.0015 ns); kept case ``tests/cases/model_east_valid_late.awk``
    * - Q6
      - The README gave IR drop as 0.36% of 1.80 V only, 0.41% against the ss corner's 1.60 V.
      - minor
      - Both are given.
-     - release 1.2 run, drop check
+     - drop check in the release run of cb04a97 (0.33% and 0.37%)
    * - Q7
      - The stage keys left out the Makefile's recipes, and ``NUM_CORES`` was 8 while the records
        said 7 threads.
@@ -527,20 +528,22 @@ documents, and release 1.2 carries them with the SRAM port clocks.
      - Each stage's key holds its recipe text too. ``NUM_CORES`` is fixed in the Makefile and a
        value from the command line or the environment stops make. ``route`` and ``finish`` read
        no SDC, which the Makefile says.
-     - dry runs on a scratch build (own checks record); release 1.2 run at the pinned count
+     - dry runs on a scratch build (own checks record); the release run of cb04a97 at the pinned
+       12 threads
    * - Q8
      - The hand-off read the kit's SRAM view in its SDC step and the flow's copy in its model
        step, and one comment was garbled.
      - minor
      - Both steps, and the model check, read the flow's view of their corner through one
        procedure, which stops on a missing view.
-     - ``make release`` in the release 1.2 run
+     - the hand-off views of the release run of cb04a97, and its model check and delivered timing
+       run alone (``make release`` stopped at its clock report)
    * - Q9
      - The record did not say where ``signoff run --release`` ran, although sign-off empties its
        folder and ``make release`` used the same build.
      - minor
      - The release 1.2 record names the checkout, the build and the output folder of every run.
-     - release 1.2 record
+     - ``runs/release_1_2.rst``
    * - Q10
      - ``flow/balance.tcl`` opened with a 26-line summary, the Makefile's SRAM view edits were
        dense, and the 0.06 um2 antenna gate area was not derived.
@@ -550,7 +553,7 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        smallest of any kit input is 0.126 um2, and the kit's SRAM layout has 0.600 um2 behind
        each data, address and select input and 0.222 um2 behind each clock, so 0.06 um2 only
        overstates the antenna ratio.
-     - antenna check in the release 1.2 run
+     - antenna check in the release run of cb04a97
 
 SRAM port clocks of release 1.2
 -------------------------------
@@ -592,7 +595,8 @@ result.
        1.1, with their tie cells), and that an open gate shared with flop leaves stays while the
        port gate is added on the same tap. The tree is balanced again, and the record gives
        gates, leaves and skew both ways against release 1.1.
-     - tree stage log (gate, copy and leaf counts); clock report at ss, tt and ff on release 1.2
+     - tree stage log and clock report of the release run of cb04a97: 84 gates with 146 copies,
+       112 always enabled (144 in release 1.1), 520 leaves (``runs/release_1_2.rst``)
    * - G2
      - The four-state check's new forcing can't be seen to work. Two bad inputs were tried on the
        planned RTL (the engine taking ``snap_rdata`` a cycle late, a ring read returning the
@@ -619,7 +623,8 @@ result.
      - minor
      - Correct the figures and the list of enable sources in the specification. The run record
        gives the worst setup and hold slack at the 16 ``GATE`` pins at ss and ff.
-     - release 1.2 run: sign-off timing (gating setup and hold) at ss and ff
+     - ``make macro-pins`` in the release run of cb04a97: enables +2.040 ns of setup at ss and
+       +0.625 ns of hold at ff
    * - G4
      - The plan is silent on mutants. Sign-off mutates clock gate pins (release 1.1 mutant 11,
        ``SCE`` stuck at 1, survived) and ``w_en`` in the wrapper (mutant 8, caught). The 16 port

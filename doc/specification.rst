@@ -636,8 +636,10 @@ because a smaller ``clkbuf`` is the faster cell on a light leaf net. Where no ce
 branch helps, the same walk starts from the earliest sink. The spread is the latest late arrival
 less 0.95/1.05 of the earliest late arrival, which stands in for the earliest early arrival since
 the stage holds both the slow and the fast corner. A cell changes size at most twice, and the east
-group's leaf and gate never. The resized cells are legalized and their nets routed again with the
-stage's other changes.
+leaf never, because it launches both the lanes and ``east_clk``. A resized cell's output net must
+stay within the tree stage's sink limit (0.18 ns at ss) where it reaches a register or macro clock
+pin, and within 90% of the 0.40 ns limit elsewhere, as must its input net. The resized cells are
+legalized and their nets routed again with the stage's other changes.
 With the 5% derate and the common-path credit, two sinks of one region differ by the derate on
 their last three stages (about 0.13 ns), and two sinks at opposite ends of the band by the derate
 on six stages (about 0.28 ns), which added to the nominal skew gives the skew read with OCV.

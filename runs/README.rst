@@ -164,6 +164,38 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0
      - 0
      - as release 1.1
+   * - Gated SRAM port clocks, trial to the timing stage (`release_1_2.rst`)
+     - e712e14
+     - timing repair, 4 threads
+     - +0.19 (flow, estimate); port gate enables +1.71 setup
+     - 0.00
+     - +0.10 (flow); port gate enables +1.82
+     - not routed
+     - not routed
+     - 342 gates, 520 leaves; clk skew 0.29 at placement
+   * - Release run of cb04a97, failed (`release_1_2.rst`)
+     - cb04a97
+     - SIGNOFF PASS; ``make signoff`` failed on the clock report; ``make release`` stopped at its
+       clock report
+     - +0.213 (sign-off, SRAM half-cycle read)
+     - 0
+     - +0.044 (shift, ff)
+     - 0
+     - 0
+     - 614,940 um2 of cells; 114.80 mW; clk skew 0.526 nominal, 0.732 with OCV (over 0.7)
+   * - ECO balance trials on the failed run's routed database (`release_1_2.rst`)
+     - 2a9ef90, 40e79b4
+     - ECO stage alone, 6 threads, and the clock report at ss on the kit's extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (ECO stage)
+     - clk skew 0.416 nominal, 0.633 with OCV; sink net 0.233 ns, then 0.217 ns with 40e79b4
+
+CI on a clean clone of 1fee187 (``.ci/run`` with an empty HOME, 8 threads) failed in 22 min 2 s:
+the floorplan check found five port clock gates in the macro rows after placement. CI on a clean
+clone of cb04a97, with the gates moved into the band (12 threads), passed in 20 min 47 s.
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``

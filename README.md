@@ -11,8 +11,8 @@ travel on a byte-wide register ring.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of release 1.1 (commit 6c9002b, drawn by
-`scripts/layout_picture.py` from the release run's `make signoff`): snapshot macros along the
+The picture shows the routed layout of the release 1.2 candidate (commit cb04a97, drawn by
+`scripts/layout_picture.py` from that run's final database after the run): snapshot macros along the
 north edge, spectrum macros along the south edge, each row set back from the core edge behind a
 strip of repeater rows, and the logic in the band between them, west to east along the data flow.
 The core clock tree of the same layout is drawn level by level in
@@ -42,10 +42,16 @@ ss, tt and ff, and every own check passed. `signoff run --release` on the same b
 locked limits, ended SIGNOFF PASS (30 checks, lock and record included). The record is
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
-**Release 1.2** gates the SRAM port clocks to recover power and answers the integration review of
-release 1.1 (Q1 to Q10 in the design review). A release is one commit on `main` that holds
-everything its run used: `make signoff SIGNOFF_ARGS=--record` and `make release` run on a clean
-clone of it in one piece, and the next commit adds only the record and the pictures.
+**Release 1.2 is not released yet.** It gates the SRAM port clocks to recover power and answers
+the integration review of release 1.1 (Q1 to Q10 in the design review). A release is one commit
+on `main` that holds everything its run used: `make signoff SIGNOFF_ARGS=--record` and `make
+release` run on a clean clone of it in one piece, and the next commit adds only the record and the
+pictures. The first such run, of commit cb04a97, ended **SIGNOFF PASS** (28 checks) with total
+power down from 146.69 to 114.80 mW, but `make signoff` failed on the clock report: skew with OCV
+0.732 ns at ss against 0.7 ns, and one sink net at 0.233 ns against 0.22 ns. Both come from the
+ECO stage's tree balance, which is fixed in 40e79b4; run as the ECO stage alone on that run's
+routed database, the fix gave 0.416 / 0.633 ns and 0.217 ns. The next release run takes the
+fixed commit from a clean clone. The record is [runs/release_1_2.rst](runs/release_1_2.rst).
 
 RTL freeze: the RTL as of commit 60c5a0f was frozen for releases 1.0 and 1.1. Release 1.2
 changes it only in the SRAM wrapper, which gates each port's clock with its chip select, and in
@@ -55,49 +61,60 @@ clocks). The function at every port is unchanged, which the locked testbench sho
 
 ## Targets and results
 
-Each figure names its run. "Release run" is the release 1.1 run above (flow of commit 6c9002b),
-with sign-off's extracted parasitics. Figures that rest on the SRAM's typical-only timing view are
+Each figure names its run. "Release 1.1" is the release 1.1 run (flow of commit 6c9002b), the
+last signed-off layout. "1.2 candidate" is the failed release run of commit cb04a97 (gated SRAM
+port clocks, SRAM views for each corner), whose `make signoff` failed on the clock report only
+([runs/release_1_2.rst](runs/release_1_2.rst)). All figures use sign-off's extracted
+parasitics. Figures that involve a macro rest on views scaled from its typical one, and are
 estimates.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| East throughput | 1000 samples per 1000 cycles | 1000 | bench `workload`, release run |
-| Sweep time | at most 12,288 cycles | 10,049 | same run |
-| Channel search | at most 640 cycles | 497 | same run |
-| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments (51 cycles pin to pin, see the specification) | `make latency` in the release run |
-| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | release run |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | release run |
-| Gate simulation | every run on both netlists | 22 of 22 | release run |
-| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,303 um2 | release run |
-| Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | floorplan stage and goals check, release run |
-| Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | release run |
-| Hold, func, ss / tt / ff | no negative slack | +0.359 / +0.164 / +0.073 ns | release run |
-| Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | release run |
-| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.406 / 0.617; tt 0.231 / 0.351; ff 0.157 / 0.238 ns | `make clock-report`, release run |
-| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 2.961; tt 1.435 to 1.667; ff 0.961 to 1.118 ns, late; port driver 0.238 ns at ss beside it, not counted | same |
-| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.048 / 0.121 ns (nominal / OCV), 1.417 to 1.465 ns | same |
-| Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | same |
-| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | release run, clocks check |
-| SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | `make macro-pins`, release run |
-| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | `make lane-skew`, release run |
-| East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | same |
-| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | release run |
-| Port buffers | every port | 0 ports without a buffer | release run |
-| IR drop | 3% per rail | 6.5 mV, 0.36% of 1.80 V and 0.41% of the ss corner's 1.60 V, at 146.69 mW, fed at both ends of every met5 strap | release run |
-| Power | reported | 146.69 mW, clock network 17.30 mW (release 1.0: 151.35 and 21.85 mW) | release run, power check |
-| Routing | no violation | 0 violations | release run |
-| Antennas | no violation | 0 nets | release run |
-| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | release run |
-| Timing models | within 0.030 ns of flat timing, east lanes included | largest error 0.0018 ns; east lanes within 0.0015 ns against `east_clk` (0.234 to 0.237 ns pessimistic at ss before the east arcs started at the leaf) | `make model-check` on release 1.1's database, `runs/east_model.rst` |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release run; `--release` on its build |
+| Target | Limit | Release 1.1 | 1.2 candidate | Source |
+|---|---|---|---|---|
+| East throughput | 1000 samples per 1000 cycles | 1000 | 1000 | bench `workload` |
+| Sweep time | at most 12,288 cycles | 10,049 | 10,049 | same run |
+| Channel search | at most 640 cycles | 497 | 497 | same run |
+| Latency, FIFO read register to east pins | at most 48 cycles, constant across resets | 40, constant over 7 reset segments (51 cycles pin to pin, see the specification) | 40 | `make latency` |
+| Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | 100% and 100% | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
+| Gate simulation | every run on both netlists | 22 of 22 | 22 of 22 | sign-off |
+| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,303 um2 | 66,416; 614,940 um2 | sign-off |
+| Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | the same | floorplan check and goals check |
+| Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | +0.213 / +0.445 / +0.443 ns (SRAM half-cycle read at ss) | sign-off |
+| Hold, func, ss / tt / ff | no negative slack | +0.359 / +0.164 / +0.073 ns | +0.374 / +0.178 / +0.078 ns | sign-off |
+| Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | setup +3.75 ns; hold +0.230 / +0.105 / +0.044 ns | sign-off |
+| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.406 / 0.617; tt 0.231 / 0.351; ff 0.157 / 0.238 ns | ss 0.526 / **0.732 (over)**; tt 0.296 / 0.414; ff 0.187 / 0.268 ns | `make clock-report` |
+| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 2.961; tt 1.435 to 1.667; ff 0.961 to 1.118 ns, late; port driver 0.238 ns at ss beside it, not counted | ss 2.496 to 3.021; tt 1.414 to 1.710; ff 0.958 to 1.145 ns; port driver 0.240 ns | same |
+| Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.048 / 0.121 ns (nominal / OCV), 1.417 to 1.465 ns | ss 0.036 / 0.108 ns, 1.401 to 1.437 ns | same |
+| Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | 0.353 / **0.233 ns (over)** | same |
+| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | 143.6 ps | sign-off clocks check |
+| SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | ss 0.124 ns, 0.205 ns on `clk0` | `make macro-pins` |
+| SRAM paths at ss | setup and hold slack at least 0.125 ns | read address +6.09, write +4.39, read data +0.90 ns (typical view with 10% derate) | read address +3.60, write +1.75, read data +0.21 ns (ss view, x 2.17) | same |
+| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | with OCV 0.211 / 0.119 / 0.079 ns, OCV-free 0.021 / 0.013 / 0.008 ns | `make lane-skew` |
+| East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | -0.357 to -0.014, -0.212 to -0.045, -0.149 to -0.043 ns | same |
+| Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | 0 | sign-off |
+| Port buffers | every port | 0 ports without a buffer | 0 | sign-off |
+| IR drop | 3% per rail | 6.5 mV, 0.36% of 1.80 V and 0.41% of the ss corner's 1.60 V, at 146.69 mW, fed at both ends of every met5 strap | 5.98 mV, 0.33% of 1.80 V and 0.37% of 1.60 V, at 114.80 mW | sign-off |
+| Power | reported | 146.69 mW, clock network 17.30 mW, macros 75.54 mW (release 1.0: 151.35 and 21.85 mW) | 114.80 mW, clock network 16.06 mW, macros 44.86 mW | sign-off; `make power-report` gives the macros by port |
+| Routing | no violation | 0 violations | 0 | sign-off |
+| Antennas | no violation | 0 nets | 0 | sign-off |
+| DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | the same | sign-off |
+| Timing models | within 0.030 ns of flat timing, east lanes included | largest error 0.0016 ns; east lanes 0.234 to 0.237 ns pessimistic at ss (then held to 0.350 ns) | largest error 0.0019 ns; east lanes within 0.0015 ns | `make model-check` (`make release` for 1.1, alone for the candidate) |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | SIGNOFF PASS (28 checks); `make signoff` failed on the clock report; `--release` not run | release runs |
 
 ## Open items
 
 Nothing is pending in sign-off. These stay open:
 
-- The core tree's skew read nominally is 0.406 ns at ss, within the 0.7 ns limit but above the
-  aim of about half of it. The ECO stage's balance ended on branches whose cells are at their
-  largest, and it adds no trim cell to the earliest branches.
+- Release 1.2 is open: its candidate run failed the clock report, and the balance fix was shown
+  on that run's routed database only, at ss, through the ECO stage. `runs/signoff.csv` is still
+  release 1.1's record.
+- The core tree's skew read nominally was 0.406 ns at ss in release 1.1 and 0.416 ns in the
+  balance trial, within the 0.7 ns limit but above the aim of about 0.35 ns. The balance adds no
+  trim cell, and the two ways the review named (a trim ahead of the earliest tap, extracted again
+  before it is judged, and the latest gate's leaves split over two copies) were not tried.
+- The `func` timing models time the east lanes right against `east_clk` only; measured against
+  `clk`, the lanes and `east_clk` are early by the leaf's delay (2.354 ns at ss), so paths between
+  a chip's `east_clk` and `clk` logic must be timed with the block flat (integration notes).
 - The ECO stage's clean-up rounds for routing violations that its last detailed route leaves were
   shown on one database copy only (32 violations to 0, see the release 1.1 record); the release
   run ended with none and did not need them.
