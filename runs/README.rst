@@ -185,13 +185,15 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 614,940 um2 of cells; 114.80 mW; clk skew 0.526 nominal, 0.732 with OCV (over 0.7)
    * - ECO balance trials on the failed run's routed database (`release_1_2.rst`)
      - 2a9ef90, 40e79b4
-     - ECO stage alone, 6 threads, and the clock report at ss on the kit's extraction
+     - ECO stage alone, 6 threads; 40e79b4 also finished; clock and lane reports on the kit's
+       extraction
      - not read
      - not read
      - not read
      - 0
      - 0 (ECO stage)
-     - clk skew 0.416 nominal, 0.633 with OCV; sink net 0.233 ns, then 0.217 ns with 40e79b4
+     - clk skew 0.416 nominal, 0.633 with OCV at ss (0.377 tt, 0.255 ff); sink net 0.233 ns, then
+       0.217 ns with 40e79b4
 
 CI on a clean clone of 1fee187 (``.ci/run`` with an empty HOME, 8 threads) failed in 22 min 2 s:
 the floorplan check found five port clock gates in the macro rows after placement. CI on a clean

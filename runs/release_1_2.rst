@@ -257,9 +257,38 @@ charges 2.17 times the typical clock-to-output. The write and read-address slack
 2.5 ns at ss: the chip select of each port now also reaches its gate at the band edge, as the
 specification expects.
 
-The third version ended 0.098 ns under the 0.7 ns limit with OCV at ss and 3 ps under the sink
-limit, on the ECO database with the kit's extraction. It was not taken through finishing,
-sign-off or the other corners, so the release run must show the rest. Each trial is the ECO stage
+The third version ended 0.067 ns under the 0.7 ns limit with OCV at ss and 3 ps under the sink
+limit, on the ECO database with the kit's extraction. Its database was then finished (fill, 3
+threads) and read by the clock report and the lane report at every corner with the kit's
+extraction, not sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew nominal / with OCV
+     - Insertion
+     - Worst sink / tree net
+     - East window with OCV
+   * - ss
+     - 0.416 / 0.633 ns
+     - 2.603-3.019 ns
+     - 0.217 / 0.358 ns
+     - -0.357 to -0.014 ns
+   * - tt
+     - 0.255 / 0.377 ns
+     - 1.451-1.706 ns
+     - 0.130 / 0.225 ns
+     - -0.212 to -0.045 ns
+   * - ff
+     - 0.173 / 0.255 ns
+     - 0.969-1.142 ns
+     - 0.094 / 0.164 ns
+     - -0.149 to -0.043 ns
+
+Both reports passed. The east window is the candidate's to the picosecond, since the tap moved the
+lanes and ``east_clk`` alike. Sign-off, the own checks and the hand-off were not run on it, so the
+release run must show the rest. Each trial is the ECO stage
 of the fixed commit on the candidate's routed database, not a run by the release rule.
 
 The pictures in ``runs/`` (``route.png``, ``clock_tree.png``) are drawn from the candidate's

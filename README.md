@@ -49,8 +49,9 @@ release` run on a clean clone of it in one piece, and the next commit adds only 
 pictures. The first such run, of commit cb04a97, ended **SIGNOFF PASS** (28 checks) with total
 power down from 146.69 to 114.80 mW, but `make signoff` failed on the clock report: skew with OCV
 0.732 ns at ss against 0.7 ns, and one sink net at 0.233 ns against 0.22 ns. Both come from the
-ECO stage's tree balance, which is fixed in 40e79b4; run as the ECO stage alone on that run's
-routed database, the fix gave 0.416 / 0.633 ns and 0.217 ns. The next release run takes the
+ECO stage's tree balance, which is fixed in 40e79b4. Run as the ECO stage alone on that run's
+routed database and finished, the fix gave skew with OCV of 0.633 / 0.377 / 0.255 ns at ss / tt /
+ff and 0.217 ns on the worst sink net, with the kit's extraction. The next release run takes the
 fixed commit from a clean clone. The record is [runs/release_1_2.rst](runs/release_1_2.rst).
 
 RTL freeze: the RTL as of commit 60c5a0f was frozen for releases 1.0 and 1.1. Release 1.2
@@ -106,7 +107,8 @@ estimates.
 Nothing is pending in sign-off. These stay open:
 
 - Release 1.2 is open: its candidate run failed the clock report, and the balance fix was shown
-  on that run's routed database only, at ss, through the ECO stage. `runs/signoff.csv` is still
+  only on that run's routed database, through the ECO and finishing stages, with the clock and
+  lane reports on the kit's extraction. `runs/signoff.csv` is still
   release 1.1's record.
 - The core tree's skew read nominally was 0.406 ns at ss in release 1.1 and 0.416 ns in the
   balance trial, within the 0.7 ns limit but above the aim of about 0.35 ns. The balance adds no
