@@ -197,7 +197,8 @@ measured. Figures that involve a macro rest on its typical-only view and are est
 
 CI on a clean clone of 1fee187 (``.ci/run`` with an empty HOME, 8 threads) failed in 22 min 2 s:
 the floorplan check found five port clock gates in the macro rows after placement. CI on a clean
-clone of cb04a97, with the gates moved into the band (12 threads), passed in 20 min 47 s.
+clone of cb04a97, with the gates moved into the band (12 threads), passed in 20 min 47 s beside
+the release run's first stages, and on cd4a317 (the balance fix and the records) in 14 min 8 s.
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
