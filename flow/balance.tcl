@@ -156,6 +156,59 @@ proc balance_step {sinks towards state} {
   return {}
 }
 
+# Upsize each cell that drives clk sinks while its routed sink net is over
+# the sink limit. The tree stage meets that limit on placement estimates.
+# In release 1.2, routing left clk_leaf_313_out at 0.198 ns on this stage's
+# extraction and at 0.217 ns at sign-off, 3 ps under the clock report's
+# 0.22 ns. The input net is held as in a walk step, and an upsized cell is
+# not resized again by the walk.
+proc balance_sink_nets {sinks} {
+  set drivers {}
+  foreach pin $sinks {
+    set inst [balance_driver [sta::sta_to_db_pin $pin]]
+    if {$inst ne "NULL" && [balance_tree_cell $inst] && [$inst getName] ni $::balance_fixed} {
+      dict set drivers [$inst getName] $inst
+    }
+  }
+  set repaired 0
+  set left {}
+  dict for {name inst} $drivers {
+    set output_before [balance_slew [balance_output $inst]]
+    if {$output_before <= $::sink_slew_limit} continue
+    set input_limit [expr {max([balance_slew [balance_input $inst]], $::balance_tree_slew_limit)}]
+    set master [[$inst getMaster] getName]
+    set output $output_before
+    while {$output > $::sink_slew_limit} {
+      set larger ""
+      foreach kind $::balance_kinds {
+        set index [lsearch -exact $kind [[$inst getMaster] getName]]
+        if {$index >= 0} {
+          set larger [lindex $kind [expr {$index + 1}]]
+        }
+      }
+      if {$larger eq ""} break
+      set previous [[$inst getMaster] getName]
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      set new_output [balance_slew [balance_output $inst]]
+      if {$new_output >= $output || [balance_slew [balance_input $inst]] > $input_limit} {
+        $inst swapMaster [[ord::get_db] findMaster $previous]
+        break
+      }
+      set output $new_output
+    }
+    if {[[$inst getMaster] getName] ne $master} {
+      incr repaired
+      dict set ::balance_counts $name $::balance_cell_changes
+      puts [format "Balance: %s %s to %s for its sink net, %.3f to %.3f ns" $name $master \
+        [[$inst getMaster] getName] $output_before $output]
+    }
+    if {$output > $::sink_slew_limit} {
+      lappend left [format "%s %.3f ns" $name $output]
+    }
+  }
+  puts "Balance: $repaired cell(s) upsized for their sink nets; over the sink limit still: [expr {[llength $left] ? [join $left {, }] : {none}}]"
+}
+
 # Resize on the latest branch, else on the earliest, until neither helps
 proc balance_clock_tree {} {
   set sinks [balance_sinks]
@@ -170,6 +223,7 @@ proc balance_clock_tree {} {
   set ::balance_fixed [list clk_east_leaf]
   set ::balance_counts {}
   set ::balance_changes {}
+  balance_sink_nets $sinks
   set state [balance_spread $sinks]
   lassign $state spread latest earliest
   puts [format "Balance: %d clk sinks, late arrivals at ss %.3f to %.3f ns, spread %.3f ns" \
