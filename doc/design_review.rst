@@ -470,7 +470,8 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        (``RELEASE_COMMIT``). The cause of the differing databases is in ``runs/determinism.rst``.
      - the manifest's kept cases (``tests/cases/manifest_clone.sh``); the repeat runs in
        ``runs/determinism.rst``; the release run of cb04a97 followed the rule and failed on the
-       clock report (``runs/release_1_2.rst``), so the rule's first release is still to come
+       clock report, and the release run of 8bc18f1 followed it and passed, with 82e00ca adding
+       only the record's ``runs/signoff.csv`` and the pictures (``runs/release_1_2.rst``)
    * - Q2
      - The SRAM pin waiver said that no kit cell drives 0.04 ns at ss, but ``clkinv_16`` into 8 fF
        gives 0.025 to 0.033 ns there at an input slew up to 0.10 ns.
@@ -480,8 +481,8 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        at ss in release 1.1) is the view's extrapolation, and that meeting it would need a strong
        inverter beside each of the 176 limited pins (22 a macro). The 0.25 ns limit and the
        tolerance report stay the basis, and the specification says the same.
-     - ``signoff validate``; sign-off's timing check and ``make macro-pins`` in the release run of
-       cb04a97
+     - ``signoff validate``; sign-off's timing check and ``make macro-pins`` in the release runs of
+       cb04a97 and 8bc18f1
    * - Q3
      - ``check_floorplan.tcl`` compared the constant 0.46 with its own window, read the
        utilization that the floorplan stage wrote from synthesized area, and compared layer
@@ -502,8 +503,9 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        the same way unless that eases it. The flow, sign-off (``[[macro]]`` views by role), the
        reports and the hand-off read them, and the 10% derate is gone. On release 1.1's layout
        the half-cycle read keeps +0.348 ns at ss and input hold +0.308 ns at ff.
-     - release run of cb04a97: sign-off timing at ss, tt and ff and ``make macro-pins`` (read data
-       +0.21 ns at ss), model check and delivered timing run alone on its build
+     - release run of 8bc18f1: sign-off timing at ss, tt and ff, ``make macro-pins`` (read data
+       +0.21 ns at ss, input hold +0.289 ns at ff), model check and delivered timing in ``make
+       release``; the same figures in the release run of cb04a97
    * - Q5
      - The east timing model was 0.234 to 0.237 ns pessimistic at ss, 60% of the east budget,
        because the model's lane arcs and ``east_clk`` arc both count the clock path that the lanes
@@ -514,13 +516,14 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        in flat timing. The model check holds the east lanes to 0.030 ns like every port. The
        ``func`` east arcs are then right against ``east_clk`` only, which the integration notes
        state.
-     - model check on release 1.1's database (``runs/east_model.rst``) and on the release run of
-       cb04a97 (east lanes within 0.0015 ns); kept case ``tests/cases/model_east_valid_late.awk``
+     - model check on release 1.1's database (``runs/east_model.rst``), alone on the release run
+       of cb04a97 and in ``make release`` of 8bc18f1 (east lanes within 0.002 ns at every corner);
+       kept case ``tests/cases/model_east_valid_late.awk``
    * - Q6
      - The README gave IR drop as 0.36% of 1.80 V only, 0.41% against the ss corner's 1.60 V.
      - minor
      - Both are given.
-     - drop check in the release run of cb04a97 (0.33% and 0.37%)
+     - drop check in the release runs of cb04a97 and 8bc18f1 (0.33% and 0.37%)
    * - Q7
      - The stage keys left out the Makefile's recipes, and ``NUM_CORES`` was 8 while the records
        said 7 threads.
@@ -528,16 +531,16 @@ documents, and release 1.2 carries them with the SRAM port clocks.
      - Each stage's key holds its recipe text too. ``NUM_CORES`` is fixed in the Makefile and a
        value from the command line or the environment stops make. ``route`` and ``finish`` read
        no SDC, which the Makefile says.
-     - dry runs on a scratch build (own checks record); the release run of cb04a97 at the pinned
-       12 threads
+     - dry runs on a scratch build (own checks record); the release runs of cb04a97 and 8bc18f1
+       at the pinned 12 threads
    * - Q8
      - The hand-off read the kit's SRAM view in its SDC step and the flow's copy in its model
        step, and one comment was garbled.
      - minor
      - Both steps, and the model check, read the flow's view of their corner through one
        procedure, which stops on a missing view.
-     - the hand-off views of the release run of cb04a97, and its model check and delivered timing
-       run alone (``make release`` stopped at its clock report)
+     - ``make release`` in the release run of 8bc18f1 (hand-off views, model check, delivered
+       timing and manifest passed)
    * - Q9
      - The record did not say where ``signoff run --release`` ran, although sign-off empties its
        folder and ``make release`` used the same build.
@@ -553,7 +556,7 @@ documents, and release 1.2 carries them with the SRAM port clocks.
        smallest of any kit input is 0.126 um2, and the kit's SRAM layout has 0.600 um2 behind
        each data, address and select input and 0.222 um2 behind each clock, so 0.06 um2 only
        overstates the antenna ratio.
-     - antenna check in the release run of cb04a97
+     - antenna check in the release runs of cb04a97 and 8bc18f1
 
 SRAM port clocks of release 1.2
 -------------------------------
@@ -595,8 +598,9 @@ result.
        1.1, with their tie cells), and that an open gate shared with flop leaves stays while the
        port gate is added on the same tap. The tree is balanced again, and the record gives
        gates, leaves and skew both ways against release 1.1.
-     - tree stage log and clock report of the release run of cb04a97: 84 gates with 146 copies,
-       112 always enabled (144 in release 1.1), 520 leaves (``runs/release_1_2.rst``)
+     - tree stage log and clock report of the release runs of cb04a97 and 8bc18f1: 84 gates with
+       146 copies, 112 always enabled (144 in release 1.1), 520 leaves; skew both ways in
+       ``runs/release_1_2.rst``
    * - G2
      - The four-state check's new forcing can't be seen to work. Two bad inputs were tried on the
        planned RTL (the engine taking ``snap_rdata`` a cycle late, a ring read returning the
@@ -623,8 +627,8 @@ result.
      - minor
      - Correct the figures and the list of enable sources in the specification. The run record
        gives the worst setup and hold slack at the 16 ``GATE`` pins at ss and ff.
-     - ``make macro-pins`` in the release run of cb04a97: enables +2.040 ns of setup at ss and
-       +0.625 ns of hold at ff
+     - ``make macro-pins`` in the release runs of cb04a97 and 8bc18f1: enables +2.040 ns of setup
+       at ss and +0.625 ns of hold at ff
    * - G4
      - The plan is silent on mutants. Sign-off mutates clock gate pins (release 1.1 mutant 11,
        ``SCE`` stuck at 1, survived) and ``w_en`` in the wrapper (mutant 8, caught). The 16 port

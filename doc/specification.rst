@@ -638,8 +638,12 @@ less 0.95/1.05 of the earliest late arrival, which stands in for the earliest ea
 the stage holds both the slow and the fast corner. A cell changes size at most twice, and the east
 leaf never, because it launches both the lanes and ``east_clk``. A resized cell's output net must
 stay within the tree stage's sink limit (0.18 ns at ss) where it reaches a register or macro clock
-pin, and within 90% of the 0.40 ns limit elsewhere, as must its input net. The resized cells are
-legalized and their nets routed again with the stage's other changes.
+pin, and within 90% of the 0.40 ns limit elsewhere, as must its input net. Before the walk, each
+cell that drives ``clk`` sinks is made larger, size by size, while its routed sink net is over the
+sink limit and the larger size lowers it, with the same hold on its input net; such a cell is
+then left alone by the walk (since 3a5c783, after release 1.2, where one leaf net reached 0.217
+ns at sign-off). The resized cells are legalized and their nets routed again with the stage's
+other changes.
 With the 5% derate and the common-path credit, two sinks of one region differ by the derate on
 their last three stages (about 0.13 ns), and two sinks at opposite ends of the band by the derate
 on six stages (about 0.28 ns), which added to the nominal skew gives the skew read with OCV.

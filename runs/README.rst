@@ -194,6 +194,34 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0 (ECO stage)
      - clk skew 0.416 nominal, 0.633 with OCV at ss (0.377 tt, 0.255 ff); sink net 0.233 ns, then
        0.217 ns with 40e79b4
+   * - Release 1.2, release run of 8bc18f1 (`release_1_2.rst`)
+     - 8bc18f1
+     - SIGNOFF PASS and every own check; ``make release`` passed with its manifest; ``signoff run
+       --release`` SIGNOFF PASS (30 checks, lock and record included)
+     - +0.213 (sign-off, SRAM half-cycle read)
+     - 0
+     - +0.044 (shift, ff)
+     - 0
+     - 0
+     - 614,936 um2 of cells; 114.78 mW; clk skew 0.417 nominal, 0.634 with OCV; sink net 0.217 ns
+   * - Sink net repair on release 1.2's routed database (`release_1_2.rst`)
+     - 3a5c783
+     - ECO stage alone (3 threads), finished; clock report on the kit's extraction
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (ECO stage)
+     - clk skew 0.416 nominal, 0.633 with OCV at ss; worst sink net 0.205 ns (0.217 in the release)
+   * - Skew aim, arrivals on the 40e79b4 trial's ECO database (`release_1_2.rst`)
+     - 40e79b4
+     - scratch session, no change
+     - not read
+     - not read
+     - not read
+     - not routed again
+     - not routed again
+     - trim ahead of the earliest tap gains 4 ps, split of the latest gate at most 6 ps
 
 CI on a clean clone of 1fee187 (``.ci/run`` with an empty HOME, 8 threads) failed in 22 min 2 s:
 the floorplan check found five port clock gates in the macro rows after placement. CI on a clean

@@ -84,10 +84,61 @@ date. The block's properties are the resizer's sizing limits, the floorplan's ut
 bus order of nine ports, and ``cts.odb`` already holds all of them. Note that ``grt.odb`` also
 keeps the global routes as guides (521,916 on 72,729 nets), so a byte compare covers them as well.
 
-A difference between the databases of two runs therefore points at their inputs. Before you
+A difference between the routing databases of two runs of equal ``timing.odb`` therefore points
+at their inputs; the placement and timing stages are another matter (next section). Before you
 compare figures, compare the two runs' scripts and stage logs. The checksums under
 ``build/flow/sums`` name the scripts only where ``make`` ran every stage, which the validation run
 did not.
+
+Two release runs of equal inputs
+--------------------------------
+
+The release runs of cb04a97 (failed) and 8bc18f1 (release 1.2) ran every stage up to detailed
+routing from the same scripts and inputs (the commits differ in ``flow/balance.tcl`` and records
+only), each on a clean clone at 12 threads. Their databases, by the first digits of each file's
+MD5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - cb04a97
+     - 8bc18f1
+   * - ``synth.v``, ``synth.odb``
+     - 1ed89759, 22b9e2d6
+     - equal
+   * - ``floorplan.odb``, ``scan.odb``
+     - f7bed8c6, cb4226f5
+     - equal
+   * - ``place.odb``
+     - ee0c7e2c
+     - ad749895
+   * - ``cts.odb``
+     - d959ae35
+     - equal
+   * - ``timing.odb``
+     - 03a45ca3
+     - d2a29ba0
+   * - ``route.guide``
+     - da798762
+     - equal
+   * - ``grt.odb``, ``antenna.odb``, ``route.odb``
+     - 0d6d416c, a5a12c7c, 140315ad
+     - e0fad15a, db8d5c0b, 83a74604
+
+``place.odb`` and ``timing.odb`` differ in 3 bytes each, all in one instance,
+``u_filter/_19767_`` (``nand2_1``): the same master at the same place, in orientation R0 in the
+first run and MY in the second (read back with ``odb``). The placement and timing stages both end
+with ``optimize_mirroring``, and the tree stage's legalization sets the orientation back, which is
+why ``cts.odb`` is equal again. The timing stage began from equal ``cts.odb`` files, so
+``optimize_mirroring`` turned that cell differently on equal input. The routing databases differ
+from there on, while the global routes (``route.guide``) are equal and the logs give the same
+global-route wire length (4,255,437 um), detailed-route wire length (3,254,963 um), vias
+(509,663) and diodes (164).
+
+So the stages are repeatable in their figures but not byte for byte from placement on. The
+mirroring step was not changed: compare two builds by their figures and logs. Its cause inside
+the tool was not looked into.
 
 Not checked
 -----------

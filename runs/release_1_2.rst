@@ -4,11 +4,236 @@ Release 1.2
 Release 1.2 gates each SRAM port's clock with its chip select to recover power, and carries the
 answers to the integration review of release 1.1 (Q1 to Q10 in the design review): SRAM views for
 each corner, an east timing model within 0.030 ns, a manifest and a floorplan check that can fail
-on what they guard, stage keys that cover the recipes, and a release rule. Release 1.2 is **not
-released yet**. Its first release run, on commit cb04a97, ended SIGNOFF PASS, but ``make signoff``
-failed on the clock report, so by the release rule it is a failed run. The cause is in the ECO
-stage's tree balance, whose fix was tried on that run's routed database (see Balance). The next
-release run starts again from a clean clone of the fixed commit.
+on what they guard, stage keys that cover the recipes, and a release rule.
+
+**Release 1.2 is commit 8bc18f1, signed off.** Its release run ended SIGNOFF PASS with every own
+check passing, and ``make release`` passed with its manifest. The next commit, 82e00ca, adds only
+the run's ``runs/signoff.csv`` and the two pictures. This written record came after it and after
+3a5c783, a flow change made after the release (Other runs). The first release
+run, of cb04a97, failed on the clock report. It is kept below, with the balance fix that followed
+it.
+
+Release run of 8bc18f1
+----------------------
+
+The run was one script (``/var/cache/rel14-run.sh``, not in the repository) on a clean clone of
+8bc18f1 in ``/var/cache/helena-rel14``, with ``build/`` a link to the empty folder
+``/var/cache/helena-rel14-build``, at the Makefile's pinned 12 threads. It ran these two
+commands in turn::
+
+    make signoff SIGNOFF_ARGS=--record
+    make release RELEASE_COMMIT=8bc18f1c10e29b049e42327c03079bef5d4cb3f3
+
+Its verdict lines, in order (the lane, clock and macro reports print one line a corner and one
+in all, and the model check one a mode and corner)::
+
+    SIGNOFF PASS helena_chn: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    LATENCY PASS 40
+    XCHECK PASS
+    SCAN SHIFT PASS
+    CLOCK REPORT PASS
+    LANE SKEW PASS
+    MACRO PINS PASS
+    Floorplan check passed
+    make signoff: passed
+    MODEL CHECK PASS
+    DELIVERED TIMING PASS
+    RELEASE INPUTS PASS
+    RELEASE MANIFEST PASS
+    make release: passed in 425 s, manifest build/handoff/manifest.txt
+
+Afterwards ``git status`` in the clone showed ``runs/signoff.csv`` alone modified, and the
+manifest named it with its checksum (sha256 1f6c4aca...). The pictures (``make route-picture
+tree-picture``) and ``make power-report`` were run in the clone after ``make release``.
+
+The run began at 21:42 and ended at 23:14 (92 min). From the logs' times: synthesis and views 1
+min, floorplan and scan 1 min, placement 9 min, tree 3 min, timing repair 2 min, global routing
+15 min, antenna 1 min, detailed routing 13 min, the ECO stage 10 min, finishing and GDS 2 min,
+``signoff run`` about 24 min (its DRC check 1,417 s), the own checks about 6 min and ``make
+release`` 7 min. A 3-thread trial of the ECO stage on a copy of this run's ``route.odb`` ran beside
+it from 22:27 to 22:51 (Other runs), and three one-thread scratch sessions of a few minutes each
+before it; nothing else ran.
+
+``signoff run signoff/helena_chn.toml --release`` ran on the same build from a clone of 82e00ca
+in ``/work/rel-so``, whose ``build/`` was a link to ``/var/cache/helena-rel14-build``, so that
+the locked limits beside the checkout were compared; its output folder was
+``build/signoff-release``. It ran from 23:15 to 23:34 and ended::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS helena_chn: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with the same figures line as the release run's sign-off.
+
+The ECO stage's balance resized the same 16 cells as the trial of 40e79b4 on the failed run's
+database, and ended at the same spread (0.681 ns, late arrivals 2.722 to 3.143 ns at ss). Its
+repairs added no buffer, one antenna round added 92 diodes on 50 nets, and it ended with no slew,
+capacitance, routing or antenna violation.
+
+**Repeatability.** The two release runs share every input up to the ECO stage. Their
+``synth.v``, ``synth.odb``, ``floorplan.odb``, ``scan.odb``, ``cts.odb`` and ``route.guide`` are
+equal byte for byte, and so are the logs' global-route wire length (4,255,437 um), detailed-route
+wire length (3,254,963 um), vias (509,663) and antenna diodes (164). ``place.odb`` and
+``timing.odb`` differ in one cell, ``u_filter/_19767_`` (``nand2_1``), which stands at the same
+place in orientation R0 in one run and MY in the other. Both stages end with
+``optimize_mirroring``, and the tree stage's legalization between them sets the orientation back,
+so the flip is made by ``optimize_mirroring`` on equal input. The routed databases differ from
+that cell on (``runs/determinism.rst``).
+
+Before and after
+----------------
+
+Release 1.1 (flow of commit 6c9002b) against release 1.2 (commit 8bc18f1). Sign-off's figures
+and the own reports, all on sign-off's extracted parasitics. Power is at tt on the workload's
+activity (sign-off, and ``make power-report`` for OpenSTA's groups).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Estimate
+   * - Sign-off ``power_mw``
+     - 146.69 mW
+     - 114.78 mW
+     -
+   * - Sign-off ``clock_power_mw``
+     - 17.30 mW
+     - 16.05 mW
+     -
+   * - Sign-off ``macro_power_mw`` (with the requirements' 5 mW a macro)
+     - 75.54 mW
+     - 44.86 mW
+     -
+   * - OpenSTA total
+     - 105.667 mW
+     - 73.721 mW
+     -
+   * - OpenSTA macros, internal and leakage
+     - 35.491 mW
+     - 4.814 mW
+     - 4.81 mW
+   * - Snapshot write ports (4), access share
+     - 8.837 mW, 23.8%
+     - 2.107 mW, 23.8%
+     - 2.11 mW
+   * - Snapshot read ports (4)
+     - 8.837 mW, 23.8%
+     - 2.107 mW, 23.8%
+     - 2.11 mW
+   * - Spectrum write ports (4)
+     - 8.837 mW, 3.4%
+     - 0.301 mW, 3.4%
+     - 0.30 mW
+   * - Spectrum read ports (4)
+     - 8.837 mW, 1.7 to 1.8%
+     - 0.156 mW, 1.7 to 1.8%
+     - 0.16 mW
+   * - OpenSTA sequential, combinational, clock
+     - 23.890, 28.983, 17.303 mW
+     - 23.875, 28.982, 16.050 mW
+     -
+   * - Setup, func, ss / tt / ff
+     - +0.392 / +0.440 / +0.441 ns
+     - +0.213 / +0.445 / +0.443 ns
+     -
+   * - Hold, func, ss / tt / ff
+     - +0.359 / +0.164 / +0.073 ns
+     - +0.376 / +0.178 / +0.078 ns
+     -
+   * - Setup and hold, shift
+     - setup +4.083 ns at ss; hold +0.144 / +0.089 / +0.034 ns
+     - setup +3.749 ns at ss; hold +0.230 / +0.105 / +0.044 ns
+     -
+   * - Core tree skew nominal / with OCV, ss
+     - 0.406 / 0.617 ns
+     - 0.417 / 0.634 ns
+     -
+   * - Core tree skew nominal / with OCV, tt
+     - 0.231 / 0.351 ns
+     - 0.257 / 0.379 ns
+     -
+   * - Core tree skew nominal / with OCV, ff
+     - 0.157 / 0.238 ns
+     - 0.175 / 0.257 ns
+     -
+   * - Core tree insertion, ss / tt / ff
+     - 2.555-2.961 / 1.435-1.667 / 0.961-1.118 ns
+     - 2.605-3.021 / 1.453-1.710 / 0.971-1.145 ns
+     -
+   * - Worst sink / tree net transition, ss
+     - 0.196 / 0.348 ns
+     - 0.217 ns (``clk_leaf_313_out``) / 0.358 ns (``clk_tap_33_out``)
+     -
+   * - Clock slew at register pins, tt (sign-off)
+     - 123.4 ps
+     - 126.1 ps
+     -
+   * - ``fe_clk`` skew nominal / with OCV, insertion, ss
+     - 0.048 / 0.121 ns, 1.417-1.465 ns
+     - 0.036 / 0.108 ns, 1.401-1.437 ns
+     -
+   * - East window with OCV, ss / tt / ff
+     - -0.358 to +0.008 / -0.213 to -0.040 / -0.148 to -0.041 ns
+     - -0.356 to -0.013 / -0.211 to -0.044 / -0.149 to -0.043 ns
+     -
+   * - West band with OCV (OCV-free), ss
+     - 0.215 (0.025) ns
+     - 0.210 (0.021) ns
+     -
+   * - Timing models, largest error, every port
+     - 0.0016 ns
+     - 0.0018 ns (shift at ss); func 0.0015 / 0.0011 / 0.0010 ns at ss / tt / ff
+     -
+   * - Timing models, east lanes
+     - 0.234 to 0.237 ns pessimistic at ss (held to 0.350 ns)
+     - within 0.002 ns at every corner (the report prints 0.001 ns steps), held to 0.030 ns
+     -
+   * - SRAM paths at ss, worst slack (largest arc tolerated)
+     - read address +6.09 (6.19), write +4.39 (4.50), read data +0.90 ns (1.40), typical view
+       with 10% derate
+     - read address +3.72 (3.95), write +1.75 (1.98), read data +0.21 ns (1.14), ss view
+       (x 2.17)
+     -
+   * - SRAM input hold, ff (typical checks kept)
+     - +0.340 ns
+     - +0.289 ns
+     -
+   * - Port gate enables, worst setup at ss / hold at ff
+     - no port gate
+     - +2.040 / +0.625 ns
+     -
+   * - Worst SRAM input slew, ss
+     - 0.125 ns on data pins, 0.196 ns on ``clk0``
+     - 0.124 ns on data pins, 0.205 ns on ``clk0``
+     -
+   * - Cell area, IR drop
+     - 615,303 um2; 6.5 mV (0.36% of 1.80 V, 0.41% of 1.60 V)
+     - 614,936 um2; 5.98 mV (0.33% of 1.80 V, 0.37% of 1.60 V)
+     -
+   * - Delivered timing against sign-off
+     - equal within 0.000001 ns
+     - equal within 0.000001 ns, 0 constraint lines differing
+     -
+
+Each port's figure is its clock pin's simulated toggle rate times the view's 13.808 pJ an edge,
+and it agrees with OpenSTA's internal power of each macro to 0.00%. The measured macro power is
+the specification's estimate to 0.01 mW: the gates save 30.68 mW of macro power and 1.25 mW of
+clock network, where the leaf and the wire out to each macro pin now stop with the gate. The
+tree's 1,223 cells take 16.05 mW: 793 buffers 12.26 mW, 23 inverters 1.06 mW, 342 gates 2.19
+mW and 65 delay cells 0.36 mW.
+
+The worst setup is now the half-cycle read from ``dout1`` at ss, which the ss view of the SRAM
+charges 2.17 times the typical clock-to-output. The path tolerates an arc of 1.137 ns where the
+ss view gives 0.923 ns, so the macro's clock-to-output at ss may be 1.23 times the derived view,
+2.67 times the typical one, before the read fails. The views scale delays and checks by 2.17 at
+ss, 1.00 at tt and 0.43 at ff (specification, Macro rows). The write and read-address slack fell by 2.6 and 2.4 ns at ss: the views scale
+the macro's setup checks too, and the chip select of each port now also reaches its gate at the
+band edge, as the specification expects. Hold at ff keeps the typical checks, where the scaling
+would ease them.
+
+The nominal skew at ss rose from 0.406 to 0.417 ns, against the aim of about 0.35 ns (Still open).
 
 Release run of cb04a97 (failed)
 -------------------------------
@@ -34,8 +259,8 @@ routing 20 min, the ECO stage 11 min, finishing and GDS 4 min, ``signoff run`` 3
 checks 10 min. A CI check of the same commit ran beside the first 20 minutes, and helpers' runs
 beside most of it.
 
-Power
------
+Power of the candidate
+----------------------
 
 Sign-off's figures (tt, the workload's activity) and OpenSTA's groups on the same kind of activity
 (``make power-report``, sign-off's tt parasitics), release 1.1 against the candidate:
@@ -93,8 +318,8 @@ and it agrees with OpenSTA's internal power of each macro to 0.00%. The measured
 the estimate of the specification to 0.01 mW, so the saving is 30.68 mW of macro power and 1.24
 mW of clock network, where the leaf and the wire out to each macro pin now stop with the gate.
 
-Clock tree
-----------
+Clock tree of the candidate
+---------------------------
 
 The tree stage built 1 entry, 2 H1, 4 H2 and 16 H3 inverters, 52 taps, 342 gates (146 copies of
 84 gates, 112 always enabled), 520 leaves and 200 trim cells, against 57 taps, 365 gates (153
@@ -201,6 +426,23 @@ Other runs
 - **East model and SRAM views on release 1.1's database**: ``runs/east_model.rst``, and the
   tolerance report in the specification's Macro rows section.
 - **Repeat runs of the routing stages**: ``runs/determinism.rst``.
+- **Sink net repair, after the release (3a5c783)**: the ECO stage of that commit on a copy of
+  the release run's ``route.odb`` (3 threads, 23 min), then finishing (3 threads) and the clock
+  report with the kit's extraction at every corner. The new step upsized ``clk_leaf_313`` from
+  ``clkbuf_4`` to ``clkbuf_8`` (its sink net 0.198 to 0.126 ns on the stage's extraction), and
+  the walk made the same 16 resizes to the same 0.681 ns spread. The clock report passed: skew
+  0.416 / 0.633, 0.255 / 0.377 and 0.173 / 0.255 ns at ss, tt and ff, and the worst sink net at
+  ss 0.205 ns (``clk_leaf_206_out``, already ``clkbuf_16``) where release 1.2 has 0.217 ns. The
+  step is on ``main`` after the release and in no release.
+- **Skew aim, arrivals read in a scratch session** on the 40e79b4 balance trial's ECO database
+  (kit extraction at both corners, flow constraints, 1 thread). Late arrivals at ss ran from
+  2.720 ns (the 38 east flops) to 3.143 ns, in 0.05 ns bins from 2.70 ns: 120, 180, 572, 747,
+  1198, 1483, 972, 1117 and 489 sinks. The next leaf after the east leaf, ``clk_leaf_174``, is at
+  2.724 ns, so a trim ahead of the earliest tap would gain 4 ps. The latest gate,
+  ``u_search/u_engine_gate/u_icg_clone_45``, drives ``clk_leaf_298`` and ``clk_leaf_300``; the
+  latest sink under any other gate is at 3.137 ns, so splitting its leaves would gain at most 6 ps. A
+  nominal skew of 0.35 ns needs 292 sinks on 23 leaves moved later or 1,328 sinks on 114 leaves
+  moved earlier. Neither way was run as a routed change.
 
 Timing and hand-off figures of the candidate
 --------------------------------------------
@@ -287,18 +529,26 @@ extraction, not sign-off's:
      - -0.149 to -0.043 ns
 
 Both reports passed. The east window is the candidate's to the picosecond, since the tap moved the
-lanes and ``east_clk`` alike. Sign-off, the own checks and the hand-off were not run on it, so the
-release run must show the rest. Each trial is the ECO stage
+lanes and ``east_clk`` alike. Sign-off, the own checks and the hand-off were not run on it; the
+release run of 8bc18f1 ran them all on its own build (above). Each trial is the ECO stage
 of the fixed commit on the candidate's routed database, not a run by the release rule.
 
-The pictures in ``runs/`` (``route.png``, ``clock_tree.png``) are drawn from the candidate's
-final database, after the run.
+The pictures in ``runs/`` (``route.png``, ``clock_tree.png``) are drawn from the release run's
+final database by ``make route-picture tree-picture``, after ``make release``, in the same clone
+(commit 82e00ca).
 
 Still open
 ----------
 
-- Release 1.2 itself: a release run of the commit with the balance fix, on a clean clone in one
-  piece, then ``signoff run --release``.
-- The nominal skew aim of about 0.35 ns at ss (release 1.1: 0.406 ns) is not met by any run here.
+- The nominal skew at ss is 0.417 ns against the aim of about 0.35 ns (release 1.1: 0.406 ns).
+  The two ways that the review named gain a few picoseconds each on this tree (Other runs); the
+  aim needs the tree stage to delay about 23 early leaves or speed up about 114 late ones, which
+  was not tried.
+- The worst sink net at ss is 0.217 ns against 0.22 ns. The sink net repair on ``main`` after
+  the release gave 0.205 ns on the release's routed database, with the kit's extraction; it
+  has not been through a release run.
+- ``optimize_mirroring`` turns one cell differently between runs of equal input, so two builds
+  of one commit agree in their figures but not byte for byte from placement on
+  (``runs/determinism.rst``).
 - The ``func`` east arcs of the timing models are right against ``east_clk`` only, which the
   integration notes state.

@@ -11,8 +11,8 @@ travel on a byte-wide register ring.
 
 ![Routed layout](runs/route.png)
 
-The picture shows the routed layout of the release 1.2 candidate (commit cb04a97, drawn by
-`scripts/layout_picture.py` from that run's final database after the run): snapshot macros along the
+The picture shows the routed layout of release 1.2 (commit 8bc18f1, drawn by
+`scripts/layout_picture.py` from its release run's final database after the run): snapshot macros along the
 north edge, spectrum macros along the south edge, each row set back from the core edge behind a
 strip of repeater rows, and the logic in the band between them, west to east along the data flow.
 The core clock tree of the same layout is drawn level by level in
@@ -42,17 +42,21 @@ ss, tt and ff, and every own check passed. `signoff run --release` on the same b
 locked limits, ended SIGNOFF PASS (30 checks, lock and record included). The record is
 [runs/release_1_1.rst](runs/release_1_1.rst).
 
-**Release 1.2 is not released yet.** It gates the SRAM port clocks to recover power and answers
-the integration review of release 1.1 (Q1 to Q10 in the design review). A release is one commit
-on `main` that holds everything its run used: `make signoff SIGNOFF_ARGS=--record` and `make
-release` run on a clean clone of it in one piece, and the next commit adds only the record and the
-pictures. The first such run, of commit cb04a97, ended **SIGNOFF PASS** (28 checks) with total
-power down from 146.69 to 114.80 mW, but `make signoff` failed on the clock report: skew with OCV
-0.732 ns at ss against 0.7 ns, and one sink net at 0.233 ns against 0.22 ns. Both come from the
-ECO stage's tree balance, which is fixed in 40e79b4. Run as the ECO stage alone on that run's
-routed database and finished, the fix gave skew with OCV of 0.633 / 0.377 / 0.255 ns at ss / tt /
-ff and 0.217 ns on the worst sink net, with the kit's extraction. The next release run takes the
-fixed commit from a clean clone. The record is [runs/release_1_2.rst](runs/release_1_2.rst).
+**Release 1.2 is commit 8bc18f1, signed off.** It gates the SRAM port clocks to recover power and
+answers the integration review of release 1.1 (Q1 to Q10 in the design review). A release is one
+commit on `main` that holds everything its run used: `make signoff SIGNOFF_ARGS=--record` and `make
+release` run on a clean clone of it in one piece, and the next commit (here 82e00ca) adds only the
+record and the pictures. The release run of 8bc18f1 (92 min at the pinned 12 threads) ended
+**SIGNOFF PASS** (28 checks) in `func` and `shift` at ss, tt and ff, every own check passed, and
+`make release` passed with its manifest. `signoff run --release` on the same build, beside the
+locked limits, ended **SIGNOFF PASS** (30 checks, lock and record included). Total power fell from
+146.69 to 114.78 mW, the macros' share as the specification estimated. The first release run, of
+cb04a97, failed on the clock report; the balance fix that followed is in 8bc18f1. The record is
+[runs/release_1_2.rst](runs/release_1_2.rst).
+
+After the release, `main` adds one flow change that no release has run: the ECO stage upsizes a
+clock leaf whose routed sink net is over the 0.18 ns sink limit (3a5c783). On a copy of release
+1.2's routed database it took the worst sink net at ss from 0.217 to 0.205 ns.
 
 RTL freeze: the RTL as of commit 60c5a0f was frozen for releases 1.0 and 1.1. Release 1.2
 changes it only in the SRAM wrapper, which gates each port's clock with its chip select, and in
@@ -62,14 +66,14 @@ clocks). The function at every port is unchanged, which the locked testbench sho
 
 ## Targets and results
 
-Each figure names its run. "Release 1.1" is the release 1.1 run (flow of commit 6c9002b), the
-last signed-off layout. "1.2 candidate" is the failed release run of commit cb04a97 (gated SRAM
-port clocks, SRAM views for each corner), whose `make signoff` failed on the clock report only
+Each figure names its run. "Release 1.1" is the release 1.1 run (flow of commit 6c9002b).
+"Release 1.2" is the release run of commit 8bc18f1 (gated SRAM port clocks, SRAM views for each
+corner), from `make signoff SIGNOFF_ARGS=--record` and `make release` on one clean clone
 ([runs/release_1_2.rst](runs/release_1_2.rst)). All figures use sign-off's extracted
 parasitics. Figures that involve a macro rest on views scaled from its typical one, and are
 estimates.
 
-| Target | Limit | Release 1.1 | 1.2 candidate | Source |
+| Target | Limit | Release 1.1 | Release 1.2 | Source |
 |---|---|---|---|---|
 | East throughput | 1000 samples per 1000 cycles | 1000 | 1000 | bench `workload` |
 | Sweep time | at most 12,288 cycles | 10,049 | 10,049 | same run |
@@ -78,48 +82,52 @@ estimates.
 | Coverage | 90% of lines and branches | 100% and 100% (one exclusion with its reason) | 100% and 100% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 18 of 20 | sign-off |
 | Gate simulation | every run on both netlists | 22 of 22 | 22 of 22 | sign-off |
-| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,303 um2 | 66,416; 614,940 um2 | sign-off |
+| Cells | about 40,000 (plan corrected to about 64,000 at TAPS = 4) | 66,400 synthesized; cell area 615,303 um2 | 66,416; 614,936 um2 | sign-off |
 | Outline | 1.6:1 core at 46% utilization; die at most 6,710,000 um2 | core 3,075.10 x 1,923.04 um (1.599:1) at 46.0%, die 3,267.38 x 2,053.60 um (1.591:1) = 6,709,892 um2 | the same | floorplan check and goals check |
 | Setup, func, ss / tt / ff | no negative slack | +0.392 / +0.440 / +0.441 ns (east lanes) | +0.213 / +0.445 / +0.443 ns (SRAM half-cycle read at ss) | sign-off |
-| Hold, func, ss / tt / ff | no negative slack | +0.359 / +0.164 / +0.073 ns | +0.374 / +0.178 / +0.078 ns | sign-off |
+| Hold, func, ss / tt / ff | no negative slack | +0.359 / +0.164 / +0.073 ns | +0.376 / +0.178 / +0.078 ns | sign-off |
 | Setup and hold, shift | no negative slack | setup +4.08 ns at ss; hold +0.144 / +0.089 / +0.034 ns at ss / tt / ff | setup +3.75 ns; hold +0.230 / +0.105 / +0.044 ns | sign-off |
-| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.406 / 0.617; tt 0.231 / 0.351; ff 0.157 / 0.238 ns | ss 0.526 / **0.732 (over)**; tt 0.296 / 0.414; ff 0.187 / 0.268 ns | `make clock-report` |
-| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 2.961; tt 1.435 to 1.667; ff 0.961 to 1.118 ns, late; port driver 0.238 ns at ss beside it, not counted | ss 2.496 to 3.021; tt 1.414 to 1.710; ff 0.958 to 1.145 ns; port driver 0.240 ns | same |
+| Core clock tree, skew | 0.7 ns, read nominally and with OCV | ss 0.406 / 0.617; tt 0.231 / 0.351; ff 0.157 / 0.238 ns | ss 0.417 / 0.634; tt 0.257 / 0.379; ff 0.175 / 0.257 ns | `make clock-report` |
+| Core clock tree, insertion | 3.5 ns from the `clk` pin | ss 2.555 to 2.961; tt 1.435 to 1.667; ff 0.961 to 1.118 ns, late; port driver 0.238 ns at ss beside it, not counted | ss 2.605 to 3.021; tt 1.453 to 1.710; ff 0.971 to 1.145 ns; port driver 0.240 ns | same |
 | Front-end clock tree | skew 0.5 ns, insertion 3.0 ns | ss 0.048 / 0.121 ns (nominal / OCV), 1.417 to 1.465 ns | ss 0.036 / 0.108 ns, 1.401 to 1.437 ns | same |
-| Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | 0.353 / **0.233 ns (over)** | same |
-| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | 143.6 ps | sign-off clocks check |
+| Clock net transition | 0.40 ns in the tree, 0.22 ns to clock pins, at ss | 0.348 / 0.196 ns | 0.358 / 0.217 ns | same |
+| Clock slew | 150 ps at register clock pins, tt | 123.4 ps | 126.1 ps | sign-off clocks check |
 | SRAM input slew | 0.25 ns at every corner | ss 0.125 ns on data pins, 0.196 ns on `clk0` | ss 0.124 ns, 0.205 ns on `clk0` | `make macro-pins` |
-| SRAM paths at ss | setup and hold slack at least 0.125 ns | read address +6.09, write +4.39, read data +0.90 ns (typical view with 10% derate) | read address +3.60, write +1.75, read data +0.21 ns (ss view, x 2.17) | same |
-| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | with OCV 0.211 / 0.119 / 0.079 ns, OCV-free 0.021 / 0.013 / 0.008 ns | `make lane-skew` |
-| East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | -0.357 to -0.014, -0.212 to -0.045, -0.149 to -0.043 ns | same |
+| SRAM paths at ss | setup and hold slack at least 0.125 ns | read address +6.09, write +4.39, read data +0.90 ns (typical view with 10% derate) | read address +3.72, write +1.75, read data +0.21 ns (ss view, x 2.17) | same |
+| West lane band | 1.0 ns at each corner | with OCV 0.215 / 0.121 / 0.080 ns, OCV-free 0.025 / 0.013 / 0.008 ns at ss / tt / ff | with OCV 0.210 / 0.119 / 0.079 ns, OCV-free 0.021 / 0.013 / 0.008 ns | `make lane-skew` |
+| East window | data minus `east_clk` at the pins within -0.75 to +0.40 ns | with OCV -0.358 to +0.008 ns at ss, -0.213 to -0.040 at tt, -0.148 to -0.041 at ff | -0.356 to -0.013, -0.211 to -0.044, -0.149 to -0.043 ns | same |
 | Slew, capacitance, fanout | Liberty and SDC limits | 0 violations | 0 | sign-off |
 | Port buffers | every port | 0 ports without a buffer | 0 | sign-off |
-| IR drop | 3% per rail | 6.5 mV, 0.36% of 1.80 V and 0.41% of the ss corner's 1.60 V, at 146.69 mW, fed at both ends of every met5 strap | 5.98 mV, 0.33% of 1.80 V and 0.37% of 1.60 V, at 114.80 mW | sign-off |
-| Power | reported | 146.69 mW, clock network 17.30 mW, macros 75.54 mW (release 1.0: 151.35 and 21.85 mW) | 114.80 mW, clock network 16.06 mW, macros 44.86 mW | sign-off; `make power-report` gives the macros by port |
+| IR drop | 3% per rail | 6.5 mV, 0.36% of 1.80 V and 0.41% of the ss corner's 1.60 V, at 146.69 mW, fed at both ends of every met5 strap | 5.98 mV, 0.33% of 1.80 V and 0.37% of 1.60 V, at 114.78 mW | sign-off |
+| Power | reported | 146.69 mW, clock network 17.30 mW, macros 75.54 mW (release 1.0: 151.35 and 21.85 mW) | 114.78 mW, clock network 16.05 mW, macros 44.86 mW (4.81 mW in OpenSTA against the estimate of 4.81) | sign-off; `make power-report` gives the macros by port |
 | Routing | no violation | 0 violations | 0 | sign-off |
 | Antennas | no violation | 0 nets | 0 | sign-off |
 | DRC / LVS | clean | DRC clean (macros' insides and density not checked); LVS clean (SRAM a black box) | the same | sign-off |
-| Timing models | within 0.030 ns of flat timing, east lanes included | largest error 0.0016 ns; east lanes 0.234 to 0.237 ns pessimistic at ss (then held to 0.350 ns) | largest error 0.0019 ns; east lanes within 0.0015 ns | `make model-check` (`make release` for 1.1, alone for the candidate) |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | SIGNOFF PASS (28 checks); `make signoff` failed on the clock report; `--release` not run | release runs |
+| Timing models | within 0.030 ns of flat timing, east lanes included | largest error 0.0016 ns; east lanes 0.234 to 0.237 ns pessimistic at ss (then held to 0.350 ns) | largest error 0.0018 ns; east lanes within 0.002 ns (printed in 0.001 ns steps) | `make model-check` in `make release` |
+| Sign-off | SIGNOFF PASS and every own check | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | SIGNOFF PASS (28 checks), every own check passed; `signoff run --release` SIGNOFF PASS (30 checks, lock and record included) | release runs |
 
 ## Open items
 
 Nothing is pending in sign-off. These stay open:
 
-- Release 1.2 is open: its candidate run failed the clock report, and the balance fix was shown
-  only on that run's routed database, through the ECO and finishing stages, with the clock and
-  lane reports on the kit's extraction. `runs/signoff.csv` is still
-  release 1.1's record.
-- The core tree's skew read nominally was 0.406 ns at ss in release 1.1 and 0.416 ns in the
-  balance trial, within the 0.7 ns limit but above the aim of about 0.35 ns. The balance adds no
-  trim cell, and the two ways the review named (a trim ahead of the earliest tap, extracted again
-  before it is judged, and the latest gate's leaves split over two copies) were not tried.
+- The worst clock sink net of release 1.2 is 0.217 ns at ss against 0.22 ns. The sink net repair
+  on `main` after the release (3a5c783) gave 0.205 ns on a copy of the release's routed
+  database, with the kit's extraction; no release run has used it.
+- The core tree's skew read nominally is 0.417 ns at ss in release 1.2 (0.406 ns in release
+  1.1), within the 0.7 ns limit but above the aim of about 0.35 ns. Arrivals read on the balance
+  trial's database show that the two ways the review named gain a few picoseconds each on this
+  tree: a trim ahead of the earliest tap 4 ps, the latest gate's leaves split over two copies at
+  most 6 ps. The aim needs about 23 early leaves delayed or about 114 late ones sped up in the
+  tree stage, which was not tried (release 1.2 record, Other runs).
+- Two builds of one commit agree in their figures but not byte for byte from placement on:
+  `optimize_mirroring` turned one cell differently on equal input
+  ([runs/determinism.rst](runs/determinism.rst)).
 - The `func` timing models time the east lanes right against `east_clk` only; measured against
   `clk`, the lanes and `east_clk` are early by the leaf's delay (2.354 ns at ss), so paths between
   a chip's `east_clk` and `clk` logic must be timed with the block flat (integration notes).
 - The ECO stage's clean-up rounds for routing violations that its last detailed route leaves were
   shown on one database copy only (32 violations to 0, see the release 1.1 record); the release
-  run ended with none and did not need them.
+  runs of 1.1 and 1.2 ended without them and did not need them.
 - A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
   `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
   specification and the integration notes tell you to apply `fe_rst_n` after any clock
