@@ -227,6 +227,8 @@ CI on a clean clone of 1fee187 (``.ci/run`` with an empty HOME, 8 threads) faile
 the floorplan check found five port clock gates in the macro rows after placement. CI on a clean
 clone of cb04a97, with the gates moved into the band (12 threads), passed in 20 min 47 s beside
 the release run's first stages, and on cd4a317 (the balance fix and the records) in 14 min 8 s.
+CI on a clean clone of 430f94b (release 1.2's written record), on a newly laid machine with its
+packages installed by ``.ci/run``, passed in 13 min 29 s with nothing beside it.
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
