@@ -119,8 +119,9 @@ $(FLOW_DIR)/scan.odb: $(call stage_keys,scan,$(FLOW_DIR)/floorplan.odb flow/scan
 	$(scan_recipe)
 
 place: $(FLOW_DIR)/place.odb
-place_recipe = $(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl
-$(FLOW_DIR)/place.odb: $(call stage_keys,place,$(FLOW_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/ports.tcl $(STAGE_SETUP) $(FLOW_SDC))
+place_recipe = $(OPENROAD) -log $(LOG_DIR)/place.log flow/place.tcl && \
+  MIRROR_STAGE=place $(OPENROAD) -log $(LOG_DIR)/place_mirror.log flow/mirror.tcl
+$(FLOW_DIR)/place.odb: $(call stage_keys,place,$(FLOW_DIR)/scan.odb flow/place.tcl flow/stitch.tcl flow/ports.tcl flow/mirror.tcl $(STAGE_SETUP) $(FLOW_SDC))
 	$(place_recipe)
 
 cts: $(FLOW_DIR)/cts.odb
@@ -129,8 +130,9 @@ $(FLOW_DIR)/cts.odb: $(call stage_keys,cts,$(FLOW_DIR)/place.odb flow/cts.tcl fl
 	$(cts_recipe)
 
 timing: $(FLOW_DIR)/timing.odb
-timing_recipe = $(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl
-$(FLOW_DIR)/timing.odb: $(call stage_keys,timing,$(FLOW_DIR)/cts.odb flow/timing.tcl $(STAGE_SETUP) $(FLOW_SDC) constraints/helena_chn.shift.sdc)
+timing_recipe = $(OPENROAD) -log $(LOG_DIR)/timing.log flow/timing.tcl && \
+  MIRROR_STAGE=timing $(OPENROAD) -log $(LOG_DIR)/timing_mirror.log flow/mirror.tcl
+$(FLOW_DIR)/timing.odb: $(call stage_keys,timing,$(FLOW_DIR)/cts.odb flow/timing.tcl flow/mirror.tcl $(STAGE_SETUP) $(FLOW_SDC) constraints/helena_chn.shift.sdc)
 	$(timing_recipe)
 
 $(FLOW_DIR)/reports:

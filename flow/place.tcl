@@ -202,9 +202,9 @@ report_design_area
 # and legalization moves them up to half a macro into the repeater rows.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {500 450}
-optimize_mirroring
 
-# Check the result, and keep a failing database for diagnosis
+# Check the result, and keep a failing database for diagnosis. The cells
+# are mirrored afterwards in a session of their own (flow/mirror.tcl).
 if {[catch {
   check_placement -verbose
   check_macros
@@ -215,10 +215,9 @@ if {[catch {
   error $message
 }
 
-write_db $flow_dir/place.odb
-write_verilog $flow_dir/place.v
+write_db $flow_dir/place.legal.odb
 
-# Report functional timing at the slow corner
+# Report functional timing at the slow corner, before mirroring
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 report_worst_slack -max

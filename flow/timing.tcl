@@ -184,13 +184,13 @@ puts "Resets: [llength $reset_pads] delay cells"
 # Legalize the repair buffers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement -max_displacement {500 450}
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies
-write_db $flow_dir/timing.odb
+write_db $flow_dir/timing.legal.odb
 
-# Report after repair at both corners in both modes
+# Report after repair at both corners in both modes, before mirroring
+# (flow/mirror.tcl)
 estimate_parasitics -placement
 report_scenes "Functional final:" $func_scenes
 report_scenes "Shift final:" $shift_scenes
