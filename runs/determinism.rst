@@ -136,12 +136,77 @@ from there on, while the global routes (``route.guide``) are equal and the logs 
 global-route wire length (4,255,437 um), detailed-route wire length (3,254,963 um), vias
 (509,663) and diodes (164).
 
-So the stages are repeatable in their figures but not byte for byte from placement on. The
-mirroring step was not changed: compare two builds by their figures and logs. Its cause inside
-the tool was not looked into.
+So the flow of release 1.2 is repeatable in its figures but not byte for byte from placement on:
+compare two builds of it by their figures and logs. The cause, and the change after the release
+that removes it, follow.
+
+Mirroring in a session of its own
+---------------------------------
+
+These runs came after release 1.2, on a newly laid machine of the same kind with the same
+OpenROAD (26Q2), in scratch folders under ``/var/cache``.
+
+**The cause.** A build of 430f94b (the release's flow with the ECO stage's sink net repair, which
+comes later than these stages) was run with ``make`` at 12 threads to its timing stage. Its
+``synth.v``, ``synth.odb``, ``floorplan.odb`` and ``scan.odb`` equal both release runs' above,
+but its ``place.odb`` (19e56a7b) and ``cts.odb`` (6151e7bb) equal neither. The earlier builds had
+gone with their machine, so where they differ was not read. On this build:
+
+- Two timing stages of that flow from the build's ``cts.odb``, side by side at 2 threads each,
+  with the mirroring step's debug output on (``set_debug_level DPL opt_mirror 1``), printed equal
+  logs up to the mirroring. Both took the same 70,168 candidates, in different orders (7,213
+  lines of the lists differ in place), and they mirrored 28,389 and 28,388 cells. One
+  ``timing.odb`` (f94efa98) equals the build's own, the other (520849a0) does not.
+- ``optimize_mirroring`` sorts the nets by half-perimeter length and visits the cells at the edge
+  of each net's box in that order, each turn judged with the turns before it. In OpenROAD's public
+  source the nets come from a hash table keyed by their addresses, so nets of equal length keep an
+  order that follows where they lie in memory. The installed binary's source was not read.
+- In sessions that only read a database, the order did not vary. ``optimize_mirroring`` on a copy
+  of the build's ``place.odb`` (1 thread), in three sessions with the kernel's address
+  randomization and three without it (``setarch x86_64 -R``), mirrored the same 3,325 cells to
+  equal orientations each time, and two sessions of each kind with the debug output on listed
+  their 68,825 candidates in one order.
+
+**The change (9afabbd).** The placement and timing stages now end with the legal database
+(``place.legal.odb``, ``timing.legal.odb``), and ``flow/mirror.tcl`` mirrors it in a session of
+its own, checks it as the stage did and writes ``place.odb`` or ``timing.odb``. Both sessions are
+in the stage's recipe, and the stage keys name ``flow/mirror.tcl``. The change moves no cell: it
+only fixes the order in which the candidates are visited.
+
+**Repeat runs.** Two timing stages of 9afabbd from the build's ``cts.odb`` (2 threads, the
+mirroring session at 12) wrote equal ``timing.legal.odb`` (19448f14) and ``timing.odb`` (f94efa98)
+files. Then two clean clones of 9afabbd, each with ``build/`` a link to an empty folder, ran
+``make timing`` (B, alone) and ``make signoff`` (A, after B) at the pinned 12 threads. The
+machine was shut down while A was in global routing, so A's later stages were neither finished
+nor compared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Build A
+     - Build B
+   * - ``synth.v``, ``synth.odb``, ``floorplan.odb``, ``scan.odb``
+     - 1ed89759, 22b9e2d6, f7bed8c6, cb4226f5
+     - equal
+   * - ``place.legal.odb``, ``place.odb``
+     - e0bb2310, 1b19bb0f
+     - equal
+   * - ``cts.odb``
+     - 6151e7bb
+     - equal
+   * - ``timing.legal.odb``, ``timing.odb``
+     - 19448f14, f94efa98
+     - equal
+
+Both mirrored 27,739 cells at placement and 28,389 in the timing stage. Build A's ``timing.odb``
+equals that of the 430f94b build, whose placement had mirrored 27,738 cells: the tree stage's
+legalization set the one differing cell back, as in the release runs.
 
 Not checked
 -----------
 
-The ECO and finishing stages were not run again. Every run used the same machine and the same
-OpenROAD build, and a different build of the tool can route differently.
+The ECO and finishing stages were not run twice. Builds on one machine were compared with each
+other only: the builds of this machine differ from those of the release runs' machine from
+``place.odb`` on, with the same OpenROAD and equal inputs, which was not looked into. A different
+build of the tool can route differently.
