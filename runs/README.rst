@@ -213,6 +213,25 @@ measured. Figures that involve a macro rest on its typical-only view and are est
      - 0
      - 0 (ECO stage)
      - clk skew 0.416 nominal, 0.633 with OCV at ss; worst sink net 0.205 ns (0.217 in the release)
+   * - Run of ``main`` after release 1.2, release rule's commands, not a release
+       (`main_after_1_2.rst`)
+     - 269d845
+     - SIGNOFF PASS and every own check; ``make release`` passed with its manifest
+     - +0.180 (sign-off, SRAM half-cycle read)
+     - 0
+     - +0.044 (shift, ff)
+     - 0
+     - 0
+     - 614,832 um2 of cells; 114.75 mW; clk skew 0.454 nominal, 0.666 with OCV; sink net 0.201 ns
+   * - Global routing to finishing again from that run's ``timing.odb`` (`determinism.rst`)
+     - 269d845
+     - finished, GDS
+     - not read
+     - not read
+     - not read
+     - as the first build (equal ``route.guide``)
+     - not run (no sign-off)
+     - equal DEF, netlist, SPEF and GDS layout; databases differ in 30 pins' access point numbers
    * - Skew aim, arrivals on the 40e79b4 trial's ECO database (`release_1_2.rst`)
      - 40e79b4
      - scratch session, no change

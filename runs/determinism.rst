@@ -203,10 +203,39 @@ Both mirrored 27,739 cells at placement and 28,389 in the timing stage. Build A'
 equals that of the 430f94b build, whose placement had mirrored 27,738 cells: the tree stage's
 legalization set the one differing cell back, as in the release runs.
 
+A second machine, and global routing on
+---------------------------------------
+
+After a restart on another newly laid machine of the same kind, a clean clone of 269d845
+(9afabbd with this record) ran ``make signoff`` and ``make release`` at 12 threads
+(``runs/main_after_1_2.rst``).
+Its files from ``synth.v`` to ``timing.odb`` equal builds A and B above, checksum for checksum,
+and it mirrored 27,739 and 28,389 cells. With the mirroring in its own session, builds on two
+machines agree byte for byte through the timing stage.
+
+A second build then ran global routing to finishing again from that run's ``timing.odb`` (same
+commit, its own clone and build folder, ``make -o build/flow/timing.odb finish``). Its logs equal
+the first build's apart from times, and so do ``route.guide``, the final DEF and netlist, the final
+SPEF apart from its date and, by KLayout's ``strmcmp``, the GDS layout. The databases differ from
+``grt.odb`` on (94,211,613 and 94,211,605 bytes). Read with OpenROAD's Python interface, the two
+``grt.odb`` files hold every instance, net, pin and global-route guide under equal numbers and with
+equal content, and the DEF files written from them are equal; so are the DEF files written from
+the two ``route.odb`` files. The difference that was found is in the pins' preferred access
+points: equal in place, but numbered differently on 30 pins of five cells (``u_fifo/_0959_``,
+``_1157_``, ``_1177_``, ``_1557_`` and ``u_search/_20300_``). Pin access runs at the pinned 12
+threads in the global-route stage (28 min 45 s of processor time in 2 min 28 s), so the numbering
+can follow the order in which its threads finish; the tool's source was not read to confirm it,
+and what the 8 bytes of size difference hold was not found.
+
+Pin access at one thread would cost about half an hour more a build, and was not tried. From
+global routing on, compare two builds by their DEF, netlist, SPEF, GDS layout and logs, not by the
+databases' bytes.
+
 Not checked
 -----------
 
-The ECO and finishing stages were not run twice. Builds on one machine were compared with each
-other only: the builds of this machine differ from those of the release runs' machine from
-``place.odb`` on, with the same OpenROAD and equal inputs, which was not looked into. A different
+The flow of release 1.2 mirrored differently between runs on one machine, so its builds on two
+machines (the release runs' and the first newly laid one, which differ from ``place.odb`` on) say
+nothing more about the machines; the flow of 9afabbd gave equal files through ``timing.odb`` on
+two machines. The stages from global routing on were run twice on one machine only. A different
 build of the tool can route differently.

@@ -549,6 +549,7 @@ Still open
   has not been through a release run.
 - ``optimize_mirroring`` turns one cell differently between runs of equal input, so two builds
   of one commit agree in their figures but not byte for byte from placement on
-  (``runs/determinism.rst``).
+  (``runs/determinism.rst``). The change on ``main`` after the release (9afabbd) and a run of
+  it are recorded there and in ``runs/main_after_1_2.rst``.
 - The ``func`` east arcs of the timing models are right against ``east_clk`` only, which the
   integration notes state.

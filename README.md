@@ -54,9 +54,15 @@ locked limits, ended **SIGNOFF PASS** (30 checks, lock and record included). Tot
 cb04a97, failed on the clock report; the balance fix that followed is in 8bc18f1. The record is
 [runs/release_1_2.rst](runs/release_1_2.rst).
 
-After the release, `main` adds one flow change that no release has run: the ECO stage upsizes a
-clock leaf whose routed sink net is over the 0.18 ns sink limit (3a5c783). On a copy of release
-1.2's routed database it took the worst sink net at ss from 0.217 to 0.205 ns.
+After the release, `main` adds two flow changes that no release holds: the ECO stage upsizes a
+clock leaf whose routed sink net is over the 0.18 ns sink limit (3a5c783), and the placement and
+timing stages mirror cells in a session of their own, so that they repeat byte for byte
+(9afabbd). On a copy of release 1.2's routed database the first took the worst sink net at ss
+from 0.217 to 0.205 ns. A run of `main` at 269d845 with the release rule's two commands, on a
+clean clone at 12 threads, ended **SIGNOFF PASS** (28 checks) with every own check and `make
+release` passing; its figures are close to release 1.2's, with the sink net at 0.201 ns and the
+core skew at 0.454 ns nominal at ss ([runs/main_after_1_2.rst](runs/main_after_1_2.rst)). It is
+not a release, and the table below keeps release 1.2's figures.
 
 RTL freeze: the RTL as of commit 60c5a0f was frozen for releases 1.0 and 1.1. Release 1.2
 changes it only in the SRAM wrapper, which gates each port's clock with its chip select, and in
@@ -112,15 +118,24 @@ Nothing is pending in sign-off. These stay open:
 
 - The worst clock sink net of release 1.2 is 0.217 ns at ss against 0.22 ns. The sink net repair
   on `main` after the release (3a5c783) gave 0.205 ns on a copy of the release's routed
-  database, with the kit's extraction; no release run has used it.
+  database, with the kit's extraction. A run of `main` at 269d845 by the release rule's two
+  commands ended SIGNOFF PASS with every own check and read 0.201 ns
+  ([runs/main_after_1_2.rst](runs/main_after_1_2.rst)); no release has used the repair.
 - The core tree's skew read nominally is 0.417 ns at ss in release 1.2 (0.406 ns in release
   1.1), within the 0.7 ns limit but above the aim of about 0.35 ns. Arrivals read on the balance
   trial's database show that the two ways the review named gain a few picoseconds each on this
   tree: a trim ahead of the earliest tap 4 ps, the latest gate's leaves split over two copies at
   most 6 ps. The aim needs about 23 early leaves delayed or about 114 late ones sped up in the
-  tree stage, which was not tried (release 1.2 record, Other runs).
-- Two builds of one commit agree in their figures but not byte for byte from placement on:
-  `optimize_mirroring` turned one cell differently on equal input
+  tree stage, which was not tried (release 1.2 record, Other runs). The run of `main` at 269d845,
+  whose placement differs from the release's, read 0.454 ns (0.666 ns with OCV) at ss; why its
+  placement balances worse was not looked into.
+- Two builds of release 1.2's commit agree in their figures but not byte for byte from
+  placement on: `optimize_mirroring` visited nets of equal length in an order that followed
+  memory addresses and turned one cell differently on equal input. On `main` after the release
+  (9afabbd, in no release) the mirroring runs in a session of its own, and builds on two
+  machines were equal byte for byte through `timing.odb`. From global routing on, two builds of
+  269d845 gave equal DEF, netlist, SPEF and GDS layout, but databases that differ in the
+  numbering of 30 pins' access points, so compare them by those files
   ([runs/determinism.rst](runs/determinism.rst)).
 - The `func` timing models time the east lanes right against `east_clk` only; measured against
   `clk`, the lanes and `east_clk` are early by the leaf's delay (2.354 ns at ss), so paths between
