@@ -247,7 +247,11 @@ the floorplan check found five port clock gates in the macro rows after placemen
 clone of cb04a97, with the gates moved into the band (12 threads), passed in 20 min 47 s beside
 the release run's first stages, and on cd4a317 (the balance fix and the records) in 14 min 8 s.
 CI on a clean clone of 430f94b (release 1.2's written record), on a newly laid machine with its
-packages installed by ``.ci/run``, passed in 13 min 29 s with nothing beside it.
+packages installed by ``.ci/run``, passed in 13 min 29 s with nothing beside it. CI on a clean
+clone of 3c0781d (the record of the run of ``main`` after release 1.2), on the next newly laid
+machine, passed in 27 min 20 s with nothing beside it: over the 20 min aim, since this machine ran
+the same stages about twice as slowly (placement 22 min here against 9 min in the release run;
+``runs/main_after_1_2.rst``).
 
 CI on a clean clone of 5b9502b (``.ci/run`` with an empty HOME, 8 threads) passed in 25 min 24 s:
 design, bench and mutants (26 of 30, 18 of 20), synthesis to placement, ``signoff run --early``
