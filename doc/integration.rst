@@ -681,7 +681,7 @@ Releases 1.0 and 1.1 are signed off in both modes at every corner, with nothing 
 release 1.1 passes every own check. These items still matter to you:
 
 * A gap in ``clk`` or ``fe_clk`` too short to empty or fill the FIFO (up to 6 missing ``fe_clk``
-  edges or 3 missing ``clk`` edges) shifts the west-to-east delay by that many cycles without any
+  edges or 2 missing ``clk`` edges) shifts the west-to-east delay by that many cycles without any
   flag. Ranging needs a constant delay, so after any event that can drop clock edges (a clock
   switch, a synthesizer relock) you must pulse ``fe_rst_n``, which restarts the FIFO at its start
   level, and measure the delay again, since it can move by one cycle from one start to the next.

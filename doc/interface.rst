@@ -148,9 +148,9 @@ The stream realigns, which restarts that block count, on any of these events:
 
 * a core reset or a front-end reset;
 * ``STREAM_EN`` cleared;
-* a sample in which ``fe_frame`` is not high exactly on slot 0 (``FRAME_ERROR`` is set). If
-  ``fe_frame`` is high, that sample is slot 0 of a new block, otherwise samples are discarded until
-  the next ``fe_frame``;
+* a sample taken with ``STREAM_EN`` set in which ``fe_frame`` is not high exactly on slot 0
+  (``FRAME_ERROR`` is set). If ``fe_frame`` is high, that sample is slot 0 of a new block,
+  otherwise samples are discarded until the next ``fe_frame``;
 * a crossing FIFO that runs empty or full (``FIFO_EMPTY`` or ``FIFO_FULL`` is set). On empty the
   read side stops. On full the write side stops and the read side discards what it holds, and
   writing resumes once the read side has caught up. In both cases reading resumes when 6 words
@@ -160,7 +160,7 @@ Latency is counted from the cycle in which a block's slot-c sample is held in th
 register to the cycle in which channel c of that block is at the east pins. It is the same for
 every channel and every block and does not change across resets. Its value is given in the
 specification and is at most 48 cycles. The port-to-port delay adds the crossing, which can differ
-by one cycle from one start of the FIFO to the next. A gap of up to 6 ``fe_clk`` edges or 3 ``clk``
+by one cycle from one start of the FIFO to the next. A gap of up to 6 ``fe_clk`` edges or 2 ``clk``
 edges is too short to empty or fill the FIFO, so it raises no flag, but it shortens or lengthens
 the port-to-port delay by its own length until the FIFO starts again. If you need a constant
 delay, apply a front-end reset after any interruption of either clock, which restarts the FIFO
@@ -226,14 +226,15 @@ of valid bytes that is not exactly 8 long is dropped whole and never forwarded.
        back. The request may have been executed (see Resets).
    * - 5
      - ERROR
-     - invalid command, unmapped address, or write to a read-only register; nothing done
+     - invalid command, read or write of an unmapped address, or write to a read-only register;
+       nothing done
 
 Every byte leaves ``ring_out`` exactly 16 ``ring_clk`` cycles after it was sampled at
 ``ring_in``, so packets keep their spacing. A packet whose hop count is not zero is forwarded with
 the count decremented and every other byte unchanged. A packet with hop count zero and status
 PENDING is executed by this node and forwarded with its status set and, for a read with status OK,
 the read data in bytes 4 to 7. A packet with hop count zero and any other status is forwarded
-untouched. A no-operation packet that is executed gets status OK.
+untouched. A no-operation packet that is executed gets status OK, whatever its address.
 
 The node starts at most one request at a time. The request is issued once the 8th byte is in, and
 the answer is in before byte 1 leaves. A packet for this node that arrives while the previous
@@ -307,7 +308,7 @@ write. A read of a write-only register returns 0 with status OK.
      - ``SWEEP_CYCLES``
      - RO
      - 0
-     - 15:0 cycles of the last completed sweep
+     - 15:0 cycles of the last completed sweep, saturating at 0xFFFF
    * - 0x000A
      - ``SEARCH_CYCLES``
      - RO
@@ -339,12 +340,23 @@ the set and set ``STREAM_EN`` again.
 Sweeps and reports
 ------------------
 
-A sweep starts on a write to ``SWEEP_START`` or, with ``INTERVAL_EN`` set, every
-``SWEEP_INTERVAL`` + 1 cycles counted from the cycle in which ``INTERVAL_EN`` was set. A start
-while a sweep runs is dropped and sets ``START_DROPPED``. A sweep captures 128 valid blocks of the
-east stream, beginning with the first valid channel 0 after its start, then searches the 16
-channels in order. If ``east_valid`` falls during the capture, the capture starts again with the
-next valid channel 0.
+A sweep starts on a write to ``SWEEP_START`` or, with ``INTERVAL_EN`` set, on an interval start.
+Interval starts land every ``SWEEP_INTERVAL`` + 1 cycles, counted from the cycle in which the write
+that sets ``INTERVAL_EN`` lands. If you write ``SWEEP_INTERVAL`` while ``INTERVAL_EN`` is set, the
+period in progress takes the new value, still counted from the last interval start, and if that
+many cycles have already passed, an interval start lands in the cycle after the write. Writing
+``CONTROL`` again with ``INTERVAL_EN`` set does not restart the count.
+
+Take L as the cycle in which a ``SWEEP_START`` write or an interval start lands. The start is
+dropped if a sweep still runs in L + 1, that is, if a ``STATUS`` read landing in L + 1 shows
+``SWEEP_BUSY``. A dropped start sets ``START_DROPPED``, which reads as set from L + 3. Otherwise
+requests that land in L or L + 1 do not see the new sweep, and a ``SPECTRUM`` read in L + 1 gets
+OK with the sums as they were. From L + 2 until the sweep is done, ``STATUS`` shows
+``SWEEP_BUSY`` and a ``SPECTRUM`` read gets BUSY.
+
+A sweep captures 128 valid blocks of the east stream, beginning with the first valid channel 0
+that is at the east pins in L + 4 or later, then searches the 16 channels in order. If
+``east_valid`` falls during the capture, the capture starts again with the next valid channel 0.
 
 An accumulation is K = ``K_MINUS_1`` + 1 sweeps. ``K_MINUS_1`` and ``POWER_SHIFT`` are latched at
 the start of the first sweep of an accumulation, and a later write applies from the next
@@ -358,7 +370,7 @@ The report queue holds 16 reports. A report that finds the queue full is dropped
 when the queue is empty. The queue is updated once a cycle: a read removes the entry that was at
 the head at the start of the cycle, and a report queued in the same cycle is kept if the queue was
 not full or the read removed an entry. ``irq`` is high, one cycle after the change, while
-``IRQ_EN`` is set and the queue is not empty.
+``IRQ_EN`` is set and the queue is not empty, and falls at once when ``rst_n`` falls.
 
 Shared resources
 ----------------
@@ -383,6 +395,14 @@ Shared resources
    * - ``SWEEP_START`` or interval start while a sweep runs
      - Dropped, ``START_DROPPED`` set. ``SWEEP_START`` and an interval start in the same cycle
        count as one start.
+   * - ``SWEEP_START`` and a ``SPECTRUM`` read that land in the last cycle in which
+       ``SWEEP_BUSY`` is high
+     - The start is taken, and the read gets BUSY.
+   * - Write that clears ``START_DROPPED`` just after a dropped start
+     - The bit stays set if the write lands in L + 2 or earlier (see Sweeps and reports), and is
+       cleared if it lands in L + 3 or later.
+   * - Interval start in the cycle in which a write that clears ``INTERVAL_EN`` lands
+     - No start. An interval start that lands one cycle earlier is taken.
    * - Ring request while the core or bridge is in reset
      - Status RESET, nothing done.
    * - Ring request executed by the core, then a core reset before its answer reaches the node
@@ -421,9 +441,10 @@ behind it is in reset.
        other request is made. Core settings are unchanged. Out of reset the node waits for
        ``ring_in_valid`` low before it takes a packet.
 
-After ``ring_rst_n`` rises, a packet that begins within 4 ``ring_clk`` cycles is either dropped
-whole or executed normally, and later packets are executed normally. After ``rst_n`` rises, a
-request for this node within 8 ``ring_clk`` cycles gets either RESET or a normal execution.
+After ``ring_rst_n`` rises, a packet whose byte 0 the node takes at one of the first 4 ``ring_clk``
+edges is either dropped whole or executed normally, and later packets are executed normally. After
+``rst_n`` rises, a request whose last byte the node takes within 8 ``ring_clk`` cycles gets either
+RESET or a normal execution.
 
 After ``fe_rst_n`` or ``rst_n`` rises, the stream aligns to the next ``fe_frame`` once the FIFO
 has started.

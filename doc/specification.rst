@@ -288,7 +288,9 @@ on equal sums. At the end of the channel it queues a report when
     2032 x S_p > THRESHOLD x (T - S_p)
 
 which is S_p > (THRESHOLD / 16) x (T - S_p) / 127: the peak against the threshold times the mean
-of the other 127 bins. The report word is given in the interface document.
+of the other 127 bins. Each channel's compare takes ``THRESHOLD`` as it stands in the cycle in
+which the compare operands are loaded, 10 cycles before that channel's result (see Schedule). The
+report word is given in the interface document.
 
 Schedule
 ~~~~~~~~
@@ -377,14 +379,15 @@ again at 6 seen words. The fill, and with it the port-to-port delay, returns to 
 reset, within the crossing's one cycle.
 
 A clock gap too short to empty or fill the FIFO raises no flag and causes no restart. Up to 6
-missing ``fe_clk`` edges take that many words from the fill, and up to 3 missing ``clk`` edges add
-that many, one short of full on the write side. The stream stays aligned and valid, and the
-latency from the FIFO read register to the east pins does not change, but the port-to-port delay
-is shorter or longer by the length of the gap and stays so until the next restart. If your
-system needs a constant port-to-port delay, as ranging downstream does, you must restart the FIFO
-after any interruption of ``fe_clk`` or ``clk`` by a front-end reset (``fe_rst_n``). Reading then
-starts again at 6 seen words, so the delay returns to its value after a reset within the
-crossing's one cycle. A front-end reset touches no setting, sweep or report.
+missing ``fe_clk`` edges take that many words from the fill, and up to 2 missing ``clk`` edges add
+that many, which keeps the write side one short of full even at the 13 words that it sees with
+coincident edges. The stream stays aligned and valid, and the latency from the FIFO read register
+to the east pins does not change, but the port-to-port delay is shorter or longer by the length of
+the gap and stays so until the next restart. If your system needs a constant port-to-port delay,
+as ranging downstream does, you must restart the FIFO after any interruption of ``fe_clk`` or
+``clk`` by a front-end reset (``fe_rst_n``). Reading then starts again at 6 seen words, so the
+delay returns to its value after a reset within the crossing's one cycle. A front-end reset
+touches no setting, sweep or report.
 
 Register bridge and ring node
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

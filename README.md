@@ -143,7 +143,7 @@ Nothing is pending in sign-off. These stay open:
 - The ECO stage's clean-up rounds for routing violations that its last detailed route leaves were
   shown on one database copy only (32 violations to 0, see the release 1.1 record); the release
   runs of 1.1 and 1.2 ended without them and did not need them.
-- A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 3 missing
+- A clock gap too short to empty or fill the FIFO (up to 6 missing `fe_clk` edges or 2 missing
   `clk` edges) shifts the port-to-port delay by that many cycles without a flag. The
   specification and the integration notes tell you to apply `fe_rst_n` after any clock
   interruption.
