@@ -490,10 +490,15 @@ documents, and release 1.2 carries them with the SRAM port clocks.
      - moderate
      - The check measures utilization from the databases' standard-cell and macro areas against
        the core area, at the floorplan and after placement, and checks that the placed core and
-       macros are those of the floorplan. The layer lines are gone, since sign-off's routing
-       check holds the layers. The manifest fails as in Q1.
-     - ``make ci`` (check-floorplan); the kept cases ``tests/cases/floorplan_cut_core.tcl`` and
-       ``tests/cases/manifest_clone.sh``, each seen failing (own checks record)
+       macros are those of the floorplan. It holds the flow's signal and clock layer settings
+       and the routing layers that the database records to met1 to met4, fails when the
+       database records none, and finds every supply strap on met4 or met5 and every other
+       supply wire a met1 rail. The layers stay in this check rather than only in sign-off's
+       routing check, because that check runs in ``make signoff`` and not in CI. The manifest
+       fails as in Q1.
+     - ``make ci`` (check-floorplan); the kept cases ``tests/cases/floorplan_cut_core.tcl``,
+       ``tests/cases/floorplan_layers.sh`` and ``tests/cases/manifest_clone.sh``, each seen
+       failing (own checks record)
    * - Q4
      - The SRAM was timed at ss and ff from its typical view with a 10% delay derate and its
        checks at typical, while the kit's logic scales about 1.8 : 1 : 0.5 between ss, tt and ff.

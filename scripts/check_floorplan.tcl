@@ -374,6 +374,97 @@ foreach {side patterns} $groups {
   }
 }
 
+# Routing layers
+puts "Routing layers"
+
+# Allow signals and clocks on met1 to met4, and grid straps on met4 and met5
+set signal_allowed {met1 met2 met3 met4}
+set grid_layers {met4 met5}
+
+# List the routing layers of a setting such as met1-met4, or none if a name is no routing layer
+proc layer_range {setting} {
+  set tech [ord::get_db_tech]
+  set ends [split $setting -]
+  if {[llength $ends] == 1} {
+    lappend ends [lindex $ends 0]
+  }
+  if {[llength $ends] != 2} {
+    return {}
+  }
+  set levels {}
+  foreach name $ends {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      return {}
+    }
+    lappend levels [$layer getRoutingLevel]
+  }
+  lassign [lsort -integer $levels] low high
+  set names {}
+  for {set level $low} {$level <= $high} {incr level} {
+    lappend names [[$tech findRoutingLayer $level] getName]
+  }
+  return $names
+}
+
+# Check the flow's settings and the database's layer range
+proc check_layers {kind names} {
+  if {![llength $names]} {
+    result 0 "$kind layers name no range of routing layers"
+    return
+  }
+  set outside [lmap name $names {expr {$name in $::signal_allowed ? [continue] : $name}}]
+  result [expr {![llength $outside]}] \
+    "$kind layers [lindex $names 0] to [lindex $names end] within met1 to met4"
+}
+check_layers "signal setting" [layer_range $signal_layers]
+check_layers "clock setting" [layer_range $clock_layers]
+foreach {kind low high} [list database [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+                           "database clock" [$block getMinLayerForClock] [$block getMaxLayerForClock]] {
+  if {$low < 1 || $high < $low} {
+    result 0 "$kind layers not recorded in $database (levels $low to $high)"
+    continue
+  }
+  check_layers $kind [layer_range [[$tech findRoutingLayer $low] getName]-[[$tech findRoutingLayer $high] getName]]
+}
+result [expr {$supply_top_layer eq [lindex $grid_layers end]}] \
+  "supply top layer $supply_top_layer, the grid's top layer [lindex $grid_layers end] expected"
+
+# Sort the supply wires into grid straps, met1 rails, the small patches
+# that pdngen leaves on met2 and met3 in each via stack, and strays
+set patch_limit [expr {round(2.0 * $dbu)}]
+set straps [dict create]
+set patches 0
+set strays [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      set shape [$box getWireShapeType]
+      if {$shape eq "STRIPE" && $layer in $grid_layers} {
+        dict incr straps $layer
+      } elseif {$shape eq "FOLLOWPIN" && $layer eq "met1"} {
+        continue
+      } elseif {$shape eq "DRCFILL" && [$box getDX] <= $patch_limit && [$box getDY] <= $patch_limit} {
+        incr patches
+      } else {
+        dict incr strays "$shape on $layer"
+      }
+    }
+  }
+}
+foreach layer $grid_layers {
+  set count [expr {[dict exists $straps $layer] ? [dict get $straps $layer] : 0}]
+  result [expr {$count > 0}] "$count supply straps on $layer"
+}
+set message "supply wires only as straps on met4 and met5, met1 rails and $patches via-stack patches of 2 um at most"
+if {[dict size $strays]} {
+  append message ", found [join [lmap {key count} $strays {string cat $count " " $key}] {, }]"
+}
+result [expr {![dict size $strays]}] $message
+
 # Scan
 puts "Scan"
 set scan_flops 0

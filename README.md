@@ -190,7 +190,7 @@ placed database and the floorplan and scan check.
 | `make lane-skew` | `scripts/lane_skew.sh`, the west band and the east window at every corner against their budgets |
 | `make signoff` | the whole design to GDS, then `signoff run` and every own check (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan`, `make check-routed` | `scripts/check_floorplan.tcl` on the placed or the final database, with the utilization measured on the floorplan's database |
+| `make check-floorplan`, `make check-routed` | `scripts/check_floorplan.tcl` on the placed or the final database, with the utilization measured on the floorplan's database, and the layer settings and the database's routing layers held to met1 to met4 and its supply straps to met4 and met5 |
 | `make scan-shift` | `scripts/scan_shift.sh`, a shift through all eight chains of the final netlist |
 | `make clock-report` | `scripts/clock_report.sh`, each clock tree by level, skew nominal and with OCV, insertion and transitions at every corner on sign-off's parasitics |
 | `make macro-pins` | `scripts/macro_pins.sh`, the worst slew at each group of SRAM inputs and the SRAM arcs that the paths tolerate |
