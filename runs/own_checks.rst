@@ -5,7 +5,7 @@ Each of the project's own checks was run once on a bad input, in a scratch copy 
 and failed as it should. The earlier bad inputs were not kept. Those of the utilization test, of
 the release manifest, of the power report, of the four-state check's read data between reads and
 of the model check's east lanes are kept in ``tests/cases/``, as scripts, patches, or sed and awk
-edits, so that you can run them again (see Kept cases below).
+edits, so that you can run them again (see Kept cases below), and so is the layer test.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +106,15 @@ edits, so that you can run them again (see Kept cases below).
        checked with release 1.1's ``place.odb``
      - "at the floorplan 49.47% within 44 to 48%" and "core and macro places in
        build/flow/place.odb as in build/cases/floorplan_cut_core.odb" failed, exit 1
+   * - ``scripts/check_floorplan.tcl``, routing layers
+     - a copy of ``flow/settings.tcl`` with ``signal_layers`` met1-met5 and ``clock_layers``
+       met3-met5, and a copy of ``place.odb`` with its highest signal and clock routing layer
+       raised to met5 and a 1.6 um met3 strap added to VSS (``tests/cases/floorplan_layers.sh``);
+       also ``floorplan.odb``, which records no layer range
+     - "signal setting layers met1 to met5 within met1 to met4" and the clock line, then
+       "database layers met1 to met5 within met1 to met4", the clock line and "found 1 STRIPE on
+       met3" failed, exit 1 in both; on ``floorplan.odb`` "database layers not recorded" for
+       signals and clocks, among its other misses
    * - ``scripts/release_manifest.sh``
      - a clone with ``flow/settings.tcl`` modified, one with an untracked file, and one checked
        against ``--commit HEAD~1``
@@ -151,6 +160,43 @@ On the same databases uncut, the commands of ``make check-floorplan`` and ``make
 5,913,540 um2 of core, which is 45.97%. The figure is 47.73% after placement and 48.90% in the
 final database, and only the floorplan's figure is held to the window. The 47,833 tap cells and
 the fill are left out of every figure.
+
+``tests/cases/floorplan_layers.sh`` needs ``floorplan.odb`` and ``place.odb`` in ``build/flow/``.
+It runs the check from a scratch folder in ``build/cases/`` that holds a copy of the settings with
+both layer ranges widened to met5, and on a copy of ``place.odb`` that
+``tests/cases/floorplan_layers.tcl`` writes with the database's signal and clock layers raised to
+met5 and a met3 strap on VSS. It expects a pass on the built settings and database, and exactly
+the named failures on each copy. On commit 6b4295a, with the databases of ``make place`` at
+291f6fc, it took 67 s and printed these lines (the routing-layer lines of the first case, the failures
+of the other two, with the long lines cut)::
+
+    == settings and database as built, PASS expected
+      pass  signal setting layers met1 to met4 within met1 to met4
+      pass  clock setting layers met3 to met4 within met1 to met4
+      pass  database layers met1 to met4 within met1 to met4
+      pass  database clock layers met3 to met4 within met1 to met4
+      pass  supply top layer met5, the grid's top layer met5 expected
+      pass  632 supply straps on met4
+      pass  141 supply straps on met5
+      pass  supply wires only as straps on met4 and met5, met1 rails and 97420 via-stack patches ...
+    Floorplan check passed
+    == signal layers met1-met5 and clock layers met3-met5 in the settings, FAIL expected
+      FAIL  signal setting layers met1 to met5 within met1 to met4
+      FAIL  clock setting layers met3 to met5 within met1 to met4
+    Floorplan check FAILED: 2 item(s)
+    == database layers up to met5 and a met3 strap, FAIL expected
+      FAIL  database layers met1 to met5 within met1 to met4
+      FAIL  database clock layers met3 to met5 within met1 to met4
+      FAIL  supply wires only as straps on met4 and met5, met1 rails and 97420 via-stack patches
+            of 2 um at most, found 1 STRIPE on met3
+    Floorplan check FAILED: 3 item(s)
+    layer cases: every case gave its expected verdict
+
+The via-stack patches are the met2 and met3 shapes that pdngen puts in each stack from a met1
+rail to a met4 strap (1.54 x 0.37 um and 1.58 x 0.33 um). The check on the floorplan's own
+database, which has no placement and no recorded layer range, failed 12 items, two of them the
+layer ranges. The check of the routed database (``make check-routed``) was not run with these
+lines at this commit.
 
 ``tests/cases/manifest_clone.sh`` clones the checked-out commit into ``build/cases/``, gives the
 clone a stand-in sign-off report and a one-file hand-off folder, and runs the manifest on each
