@@ -195,8 +195,9 @@ of the other two, with the long lines cut)::
 The via-stack patches are the met2 and met3 shapes that pdngen puts in each stack from a met1
 rail to a met4 strap (1.54 x 0.37 um and 1.58 x 0.33 um). The check on the floorplan's own
 database, which has no placement and no recorded layer range, failed 12 items, two of them the
-layer ranges. The check of the routed database (``make check-routed``) was not run with these
-lines at this commit.
+layer ranges. ``make check-routed`` at 483fb88, on the final database of ``make finish`` run from
+that placement with the same flow files, passed with the same routing-layer lines and counts
+(632 and 141 straps, 97,420 patches) in 42 s. No sign-off run was made on that database.
 
 ``tests/cases/manifest_clone.sh`` clones the checked-out commit into ``build/cases/``, gives the
 clone a stand-in sign-off report and a one-file hand-off folder, and runs the manifest on each
