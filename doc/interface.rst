@@ -347,15 +347,17 @@ period in progress takes the new value, still counted from the last interval sta
 many cycles have already passed, an interval start lands in the cycle after the write. Writing
 ``CONTROL`` again with ``INTERVAL_EN`` set does not restart the count.
 
-Take L as the cycle in which a ``SWEEP_START`` write or an interval start lands. The start is
-dropped if a sweep still runs in L + 1, that is, if a ``STATUS`` read landing in L + 1 shows
+Take L as the cycle in which a ``SWEEP_START`` write or an interval start lands, counted as in
+the east lanes table (see East port across a core reset): L begins at the ``clk`` edge at which
+the start lands, and every other landing below is counted the same way. The start is dropped if
+a sweep still runs in L + 1, that is, if a ``STATUS`` read landing in L + 1 shows
 ``SWEEP_BUSY``. A dropped start sets ``START_DROPPED``, which reads as set from L + 3. Otherwise
 requests that land in L or L + 1 do not see the new sweep, and a ``SPECTRUM`` read in L + 1 gets
 OK with the sums as they were. From L + 2 until the sweep is done, ``STATUS`` shows
 ``SWEEP_BUSY`` and a ``SPECTRUM`` read gets BUSY.
 
 A sweep captures 128 valid blocks of the east stream, beginning with the first valid channel 0
-that is at the east pins in L + 4 or later, then searches the 16 channels in order. If
+that is at the east pins in L + 3 or later, then searches the 16 channels in order. If
 ``east_valid`` falls during the capture, the capture starts again with the next valid channel 0.
 
 An accumulation is K = ``K_MINUS_1`` + 1 sweeps. ``K_MINUS_1`` and ``POWER_SHIFT`` are latched at
