@@ -110,6 +110,14 @@ scheme = "qualified"
 from = ["u_bridge/answer_status*", "u_bridge/ring_rsp_rdata*"]
 reason = "Status and read data are held by the core end from the acknowledge toggle until the next request; the ring end uses them only after the toggle has come through its synchronizer."
 
+# Sweep cycle counts, a bench beside the locked one
+[[extra_bench]]
+top = "sweep_counts_tb"
+files = ["tests/sweep_counts/sweep_counts_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=counts"]
+timescale = "1ns/1ps"
+
 # Coverage
 [[coverage.exclude]]
 module = "east_tx"
