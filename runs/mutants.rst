@@ -103,6 +103,65 @@ the sign-off run printed::
     fail run/test=saturation: BENCH FAIL, after: [237345 ns] ERROR SPECTRUM word 0 of the clipped channel: expected 00000080, read 00000000
     fail run/test=sweeps: BENCH FAIL, after: [305213 ns] ERROR STATUS after sweep 2: expected 00100000, read 00000000 (mask 001f021f)
 
+Sweep count mutant
+------------------
+
+This mutant was not in sign-off's draw. It inverts the load condition of the last sweep's counts
+in ``search_fft`` (line 273 at commit 0b8b7c6)::
+
+    old: if (sweep_end) begin
+    new: if (!(sweep_end)) begin
+
+The counts are then loaded in every cycle except the one that ends the sweep. During a sweep
+``SWEEP_CYCLES`` and ``SEARCH_CYCLES`` follow the running counts, and after it ``SWEEP_CYCLES``
+reads one more than the sweep took, because the count still advances in the cycle of
+``sweep_end``. The locked bench passes on it. It reads the two registers once, after the second
+sweep of its workload run, and holds ``SWEEP_CYCLES`` only to the window seen from the ring
+(10,002 to 10,154 cycles there), and it never reads them while a sweep runs.
+
+The bench in ``tests/sweep_counts/`` covers both effects. It reuses the locked ring driver and
+runs three sweeps: one started before the stream is enabled, one started with the stream running
+and one from an interval start. For each start it places the landing cycle L from the ring edge
+at which the bridge flips its request toggle, and finds the capture's first valid channel 0 at
+the east pins from L + 3 on. ``SWEEP_CYCLES`` must then be exactly 10,035 plus the cycles that
+the capture waited past L + 3, and ``SEARCH_CYCLES`` must be 497 (specification, Schedule). Both
+registers are also read during the capture and during the search of the second and third sweeps,
+where they must keep the previous sweep's counts. The configuration names it as an extra bench,
+so sign-off runs it in the coverage and mutants checks, and with no mutant on every run must pass
+there. Sign-off does not count it at a release, where the locked bench alone binds.
+
+Both benches were run on a clean clone of 0b8b7c6 with the mutant written into
+``rtl/search_fft.sv``, with ``signoff run signoff/helena_chn.toml -j 12 --only lock,design,bench``
+and then ``--only coverage,mutants``, each with its own ``--out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Locked bench
+     - ``sweep_counts_tb``
+   * - Unchanged (0b8b7c6)
+     - PASS, 16 of 16 items, ``bench_sweep_cycles`` 10,049
+     - PASS in coverage and mutants: 10,239, 10,048 and 10,050 cycles, each as expected
+   * - Mutant
+     - PASS, 16 of 16 items, ``bench_sweep_cycles`` 10,050
+     - FAIL in coverage and mutants, 9 errors
+
+The mutant run printed::
+
+    error run: with no mutant on, run test=counts of sweep_counts_tb does not pass on the RTL as Yosys reads it: BENCH FAIL, after: [166049 ns] ERROR SWEEP_CYCLES after sweep 1: read 10240, expected 10239
+
+and the bench's log lists the reads during the next sweep::
+
+    [168652 ns] ERROR SWEEP_CYCLES during the capture of sweep 2: expected 00002800, read 00000066 (mask ffffffff)
+    [169953 ns] ERROR SEARCH_CYCLES during the capture of sweep 2: expected 000001f1, read 00000000 (mask ffffffff)
+    [200434 ns] ERROR SWEEP_CYCLES during the search of sweep 2: expected 00002800, read 00000a55 (mask ffffffff)
+    [296730 ns] ERROR SWEEP_CYCLES after sweep 2: read 10049, expected 10048
+
+The unchanged row's figures come from ``.ci/run`` on a clean clone of 0b8b7c6 with an empty
+HOME (``make ci: passed`` in 769 s), whose mutants check passed with 29 of 30 and 18 of 20 and the
+same three survivors. The three sweeps' captures waited 204, 13 and 15 cycles past L + 3.
+
 Weakness found on the way
 -------------------------
 
